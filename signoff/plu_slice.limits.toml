@@ -1,0 +1,30 @@
+# Yuma-PLU lock slice: the specification's limits for the hardened partition.
+# One netlist and one abstract serve all eight instances.
+kind = "block"
+kit = "asap7"
+# planned size 20,000 cells; the ceiling is twice that
+cells = 40000
+
+[limits]
+# 3% per rail in all, shared out: 1% inside the slice, 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x34 = 1.2
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
