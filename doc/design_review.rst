@@ -1,0 +1,153 @@
+Yuma-PLU design review
+======================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Every fault below was shown with a failing
+case, and the plan was fixed before the RTL was written. Rows S1 to S3 come
+from a second review of the changed plan. The last column names the bench runs
+(``test=NAME``), models or checks that cover each case. The two Murphi models,
+the bank pipeline model and the message model, are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A release hands pixel 0 of a quad to its head waiter, whose entry is
+       registered only after the state word was due to be written. A
+       same-quad acquire that read in the next cycle forwards the unfinished
+       word and parks into the spare entry, which the release then frees, so
+       that waiter is never woken.
+     - serious
+     - A release that pops waiters writes its state word once, after its last
+       waiter entry is registered. A same-quad follower that has already read
+       waits for that word in the in-flight register.
+     - bank pipeline model, ``test=same_quad``
+   * - R2
+     - Four cores working on neighbouring quad rows in lockstep reach only two
+       slices, so two ports stall in every cycle. With random addresses only
+       41% of cycles reach four different slices.
+     - serious
+     - A new hash separates aligned 2x2 blocks, aligned runs and adjacent
+       tiles across slices. A four-entry link buffer per slice takes one
+       request from each port in a cycle.
+     - ``test=workload``, ``test=random``, hash property test of the
+       reference model
+   * - R3
+     - A core breaks the 8-acquire rule and fills a bank's pool with acquires
+       of one quad. The owner's release waits behind the next acquire, the
+       queue and its credits run out, and every port with a request for that
+       slice stops.
+     - serious
+     - While its oldest acquire is short of entries, the bank performs its
+       oldest release that overtakes no older request of the same port and
+       quad. Acquires leave two credits to releases, and a sticky flag
+       records the event.
+     - ``test=errors``, message model with the rule switched off
+   * - R4
+     - The origin was an AXI-domain register. An AXI reset alone sets it to
+       zero while a quad is held, the owner's release then maps to another
+       word and counts as a non-owner release, and the parked waiter is never
+       woken.
+     - serious
+     - The origin and the counters are main-domain registers reset by
+       ``rst_n`` alone, and an AXI reset leaves locks and mapping intact.
+     - ``test=axi_reset``
+   * - R5
+     - The divider followed ``axi_phase`` in every cycle. A late phase moves
+       the AXI edge by half a period, a phase high two cycles running makes
+       two AXI edges one ``clk`` period apart, and a phase stuck low stops
+       ``axi_clk`` so the AXI flops never reset.
+     - serious
+     - The divider alternates in every cycle and loads its phase from
+       ``axi_phase`` only during the AXI reset. A later mismatch sets a sticky
+       flag.
+     - ``test=axi_phase``
+   * - R6
+     - An owner's release with one waiter writes late, and a second release
+       of the same quad waiting for that write reads one cycle after it. The
+       pair takes 5 cycles where the spacing rule allows 4.
+     - serious
+     - As R1. The follower takes the final word from the in-flight register,
+       so the pair completes within its allowance.
+     - bank pipeline model, ``test=same_quad``
+   * - m1
+     - The first hash sent an unaligned 4x4 block to only 8 banks and ignored
+       the top two offset bits, so four cores at one position in four tiles
+       met in one bank.
+     - minor
+     - New hash as R2. The spreading claims are stated for aligned blocks and
+       runs.
+     - hash property test of the reference model, ``test=workload``
+   * - m2
+     - Under the 8-acquire rule a port that sends only acquires, each granted
+       8 cycles later, reaches at most 8 in 9 cycles (0.89 a cycle), so the
+       rate of 4 a cycle cannot hold for that mix.
+     - minor
+     - The throughput workload is acquire and release pairs and is defined
+       with its pattern and mix. No run reports the acquire-only rate, which
+       follows from the rule.
+     - ``test=workload``
+   * - m3
+     - ASAP7 has no scan flop with asynchronous clear, so reset synchronizers
+       that assert asynchronously cannot be on the chains.
+     - minor
+     - The synchronizers use ``DFFASRHQNx1``, stay off the chains and pass
+       the pin reset through in test mode.
+     - scan shift simulation through every chain
+   * - m4
+     - Credits came back only when an entry left the queue, so 16 requests
+       that bypassed an empty queue used up the counter. No port told the top
+       when the SRAM clear had ended.
+     - minor
+     - Counters reset to zero. A slice returns its full depth when the clear
+       ends and one credit for each request that leaves or bypasses its
+       queue, and the ports raise ready when every counter is full.
+     - ``test=bypass``, ``test=main_reset``, ``test=axi_reset``
+   * - m5
+     - Every signal pin of ``fakeram_256x128`` is on one edge, with read data
+       and write data in separate halves, so the update loop cannot be kept
+       short, and the hold buffers for the macro inputs need room on that
+       edge.
+     - minor
+     - Registers stand along the read data pins and the write mux along the
+       write data pins, about 80 um of loop wire is budgeted, and a strip is
+       kept for hold buffers.
+     - placed and routed timing of the update loop at the slow corner, in the
+       run records
+   * - S1
+     - With the hash taken from the offset to the origin, rewriting the
+       origin while locks are held maps the owners' releases and the waiters
+       to other words, so held locks are stranded and their waiters never
+       woken.
+     - serious
+     - The hash is taken from ``quad_x[5:0]`` and ``quad_y[5:0]``. The origin
+       is used only for the outside-region check.
+     - ``test=origin_move``
+   * - S2
+     - A reset asserted asynchronously reached synchronous-reset flops
+       straight from the synchronizer. Arriving at any time in the cycle, it
+       could reset some bits of the origin and let others take a write in the
+       same cycle, which leaves a mixed origin.
+     - serious
+     - Two ordinary flops follow each synchronizer, and every synchronous
+       reset and the divider's phase load use the second of them.
+     - sign-off crossings check on the netlist, ``test=axi_reset``
+   * - S3
+     - Ports were served in a fixed order at a full link buffer. Three ports
+       that keep one slice's link buffer full leave no place for core 3,
+       which then waits without bound.
+     - serious
+     - The places go to the offering ports from a rotating pointer, so a port
+       is passed over at most three times.
+     - ``test=arbitration``
+
+The review also recomputed the plan's budgets and found no fault in the slice
+area, the top outline, the pin counts, the link wires, the update loop or the
+latencies. The clock insertion and the top's share of the IR drop were found
+tight, and both are checked at their first layout stage.

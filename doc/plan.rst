@@ -1,0 +1,417 @@
+Yuma-PLU plan
+=============
+
+Yuma-PLU is built in ASAP7 for a 1.25 ns main clock as two levels. The top
+``yuma_plu`` holds the port logic, both crossbars, the AXI4-Lite slave and the
+clock and reset logic. It contains eight instances of one hardened partition,
+the lock slice ``plu_slice``, and one slice netlist and one abstract serve all
+eight placements. What the unit does at its ports and registers is specified in
+the Yuma-PLU interface. This document gives the structure that implements it,
+with its floorplan, clocking, power and test plan and the derivation of its
+main sizes and margins.
+
+Figures marked as estimates are planning values. Measured figures are kept in
+the run records and replace these as each stage is run.
+
+
+Units and levels
+----------------
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``plu_sram_256x128`` (``fakeram_256x128``), ``plu_sram_256x34``
+(``fakeram7_256x34``), ``plu_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
+``plu_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``). The project models both SRAMs
+itself, because the shipped models OR a write into the old word. Read data is
+valid in the cycle after a read and holds its value until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 50 20
+
+   * - Unit
+     - Level
+     - Function
+     - Cells (estimate)
+   * - ``plu_port`` (4)
+     - top
+     - Skid buffer, op check, region check, hash
+     -
+   * - ``plu_req_xbar``
+     - top
+     - 4x8 request crossbar, slice link buffers with rotating arbitration,
+       credit counters, link registers
+     -
+   * - ``plu_wake_xbar``
+     - top
+     - Slice wake buffers, wake credits, 8x4 wake crossbar, wake output
+       registers
+     -
+   * - ``plu_axi``
+     - top
+     - AXI4-Lite slave, ``ORIGIN``, status flags and counters
+     -
+   * - ``plu_clock_reset``
+     - top
+     - AXI clock toggle and gate, reset synchronizers and reset registers
+     -
+   * - top logic
+     - top
+     -
+     - 14,000
+   * - ``plu_slice_queue``
+     - slice
+     - Input queue of ``SLICE_QUEUE_DEPTH`` entries, oldest-first issue per
+       bank, credit return
+     -
+   * - ``plu_bank`` (2)
+     - slice
+     - State pipeline with in-flight forwarding, waiter engine, free map,
+       SRAM clear
+     -
+   * - ``plu_slice_wake``
+     - slice
+     - Merges the two banks' wakes onto the wake link
+     -
+   * - slice
+     - slice
+     - Two 256x128 and two 256x34 SRAMs
+     - 20,000
+   * - ``yuma_plu``
+     - both
+     - Top logic and eight slices, 32 SRAMs
+     - 174,000
+
+A bank alternates reads and writes on its single-ported state SRAM. An
+operation reads its word at edge t, registers the read data at t+1 and writes
+at t+2, and the next operation reads at t+1. When the next operation has the
+same address it takes the word from the in-flight register instead of the
+SRAM. A release with k waiters reads the waiter entries back to back from
+t+2, sends each wake as its entry is registered, and writes its state word once
+at t+3+k. A same-quad follower that has already read holds its update until
+that word is in the in-flight register. Waiter SRAM writes not yet performed
+are forwarded to reads of the same entry.
+
+
+Sizing parameter
+----------------
+
+``SLICE_QUEUE_DEPTH`` is set in the package ``plu_pkg``, which the top and the
+slice share, and the slice is instantiated with no parameter override. The
+queue depth moves the slice's size more than any other choice. The planned
+value is 16, and any value from 8 to 32 is accepted. The value is chosen at the
+first synthesis as the one that brings the slice nearest 20,000 cells. It
+stands at 16, and the synthesis record in the run records confirms it.
+
+
+Floorplan
+---------
+
+Slice size
+~~~~~~~~~~
+
+The slice area follows from its cells and macros at a starting utilization of
+54%, counted as cells and macros over the core area.
+
+============================= =================== ================
+Item                          Size                Area (um2)
+============================= =================== ================
+2 x ``fakeram_256x128``       16.72 x 84.0 um     2,809
+2 x ``fakeram7_256x34``       8.93 x 42.0 um      750
+20,000 cells                  0.12 um2 each       2,400
+total                                             5,959
+core area at 54%                                  11,035
+============================= =================== ================
+
+The cell average of 0.12 um2 is the upper end of the range for ASAP7 logic
+(0.09 to 0.12 um2) and is taken because the slice is rich in flops. It holds
+about 2,400 flops (estimate) in its free maps, queue and word registers, and a
+scan flop (``SDFHx1``) is 0.36 um2 against about 0.08 um2 for the average
+gate. The slice is therefore a square of 105 x 105 um (estimate). A macro is
+84 um tall, which leaves a 21 um strip at one end of each side.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+Coordinates are given for the slice in R0. Both SRAMs have every signal pin on
+one M4 edge, on their west side in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 14 36
+
+   * - Macro
+     - Position (um)
+     - Orientation
+     - Placement
+   * - bank 0 ``fakeram_256x128``
+     - x 0 to 16.72, y 21 to 105
+     - MY
+     - West boundary, pins facing east
+   * - bank 0 ``fakeram7_256x34``
+     - x 38 to 46.93, y 63 to 105
+     - R0
+     - North boundary, pins facing west
+   * - bank 1 ``fakeram7_256x34``
+     - x 58.07 to 67, y 63 to 105
+     - MY
+     - North boundary, pins facing east
+   * - bank 1 ``fakeram_256x128``
+     - x 88.28 to 105, y 21 to 105
+     - R0
+     - East boundary, pins facing west
+
+Every macro stands flush with the slice boundary with its pins toward its own
+bank's logic, so bank 0 is placed between x 17 and 38 and bank 1 between x 67
+and 88. The queue and the wake logic are placed in the south band between the
+banks, near the link pins.
+
+The state SRAM has its read data pins over the first 37 um of its pin edge,
+its write data pins from 39 to 76 um, and its address and control pins above
+them. The read data and in-flight registers are placed along the read data
+pins and the write data mux along the write data pins. A strip 3 um wide along
+the 76 um of data pins is kept for the hold buffers on the macro inputs, about
+900 a bank (estimate), because the macro's 50 ps hold time at the fast corner
+cannot be met by placement alone.
+
+The link pins (``req_*``, ``wake_*``, ``evt_*``) are on M4 in the 21 um strip
+of the west edge below the bank 0 macro. The clock, reset, test and scan pins
+are on M5 on the south edge, which faces the clock channel in both rows. The
+slice routes on M1 to M5 and has its supply pins on M5.
+
+Top outline
+~~~~~~~~~~~
+
+A port block 25 um wide runs along the west edge. East of it the eight slices
+stand in four columns and two rows, separated by plain channels of 12 um.
+Slice s is placed in column s mod 4, in the south row for s < 4. The north row
+is placed R0 and the south row MX, so every slice's south edge in R0 faces the
+horizontal channel between the rows.
+
+============================================= ========================
+Dimension                                     Value (estimate)
+============================================= ========================
+width, 25 + 4 x 105 + 3 x 12                  481 um
+height, 2 x 105 + 12                          222 um
+aspect ratio                                  2.17
+area                                          0.107 mm2
+============================================= ========================
+
+::
+
+     north edge
+     +------+-------+----+-------+----+-------+----+-------+
+     | port | s4 R0 |    | s5 R0 |    | s6 R0 |    | s7 R0 |
+     | 0..3 +-------+----+-------+----+-------+----+-------+  clock channel
+     | xbar | s0 MX |    | s1 MX |    | s2 MX |    | s3 MX |
+     | axi  |       |    |       |    |       |    |       |
+     +------+-------+----+-------+----+-------+----+-------+
+     clk at the southwest corner, AXI and scan on the south edge
+
+The port block holds the top's 14,000 cells (about 1,400 um2 at 0.10 um2 each)
+in 5,550 um2, which leaves room for the link registers and the wake buffers
+next to the ports. The AXI slave and the clock and reset logic are placed at
+its south end.
+
+Pins
+~~~~
+
+The core ports are on the west edge in core order with core 0 northmost, each
+core's wake pins beside its request pins. The AXI, clock, reset and test ports
+are on the south edge, and ``clk`` is within 20 um of the southwest corner.
+The scan pins of slice s are on the south edge below its column, and the top's
+own chains below the port block.
+
+========================= ======= ========= ======== ==================
+Edge                      Pins    Layer     Length   Tracks
+========================= ======= ========= ======== ==================
+top west (4 x 75)         300     M6        222 um   3,470 at 0.064 um
+top south                 184     M5        481 um   10,020 at 0.048 um
+top south, AXI only       106     M5        25 um    520 at 0.048 um
+slice west strip          69      M4        21 um    437 at 0.048 um
+slice south               12      M5        105 um   2,187 at 0.048 um
+========================= ======= ========= ======== ==================
+
+Each core has 75 pins (48 request data, valid, ready, 24 wake data and wake
+valid). The south edge has 4 clock and reset pins, 106 AXI pins, 2 test pins
+and 72 scan pins. Every group fits at one pin per two tracks, the AXI group in
+the port block's 25 um included.
+
+
+Latency budget
+--------------
+
+The interface fixes the latencies at 8, 10 and 13 cycles. Every station of the
+path is a register at a fixed place, and no station depends on which slice
+serves the request.
+
+==== ============================================ =====================
+Edge Station                                      Place
+==== ============================================ =====================
+1    skid buffer                                  port block
+2    link register                                port block
+3    slice input register                         slice west strip
+4    state SRAM read, queue bypassed              bank
+5    read data register                           bank
+6    state write and slice wake register          bank
+7    slice wake buffer                            port block
+8    wake output register, valid at the port      port block
+==== ============================================ =====================
+
+A release reads its head waiter at edge 6 and registers it at edge 7, so the
+first wake reaches the port at edge 10 and each further waiter one edge later.
+
+Edges 2 to 3 and 6 to 7 cross the top in one cycle. From a link register near
+the ports to the input pins of slice 3 or 7 the wire runs about 450 um. At
+about 0.73 ps/um for a repeated M6 and M7 wire at the slow corner (estimate),
+that is about 330 ps against the 1,210 ps left by the period and the setup
+uncertainty. The links run over the slices on M6 and M7 and are repeated in
+the vertical channels. The bus plan gives every station, layer, repeater site
+and feedthrough with its extracted slack. If a link misses timing at the slow
+corner anyway, one station per direction may be added in the channel between
+the second and third columns, and the interface's latencies then become 10, 12
+and 15 cycles before the RTL changes.
+
+Update loop
+-----------
+
+The tightest path of the design is the bank's same-quad update, which must
+complete in one cycle. It runs from the read data register or the in-flight
+register through the update and the write mux to the SRAM's write data pins.
+
+========================================= ====================
+Step                                      Delay (estimate)
+========================================= ====================
+SRAM clock to read data                   218 ps
+wire to the read data register, setup     40 ps
+**read path, free of 1,210 ps**           **about 950 ps**
+register clock to output                  60 ps
+forward select                            30 ps
+pixel update and list pointers            250 ps
+write data mux                            30 ps
+about 80 um of wire to ``wd_in``          60 ps
+SRAM write data setup                     50 ps
+**update loop, free of 1,210 ps**         **about 730 ps**
+========================================= ====================
+
+The SRAM figures come from the macro's typical-only model, so the whole table
+is an estimate until the placed and routed slice is timed at the slow corner.
+
+
+Clock plan
+----------
+
+``clk`` enters at the southwest corner on the south edge. It runs north through
+the port block to the clock channel on M6 and M7 with a double-width rule, and
+along the channel to the tree's root at its middle. From there a balanced tree
+reaches the eight slice clock pins and the port block. The port block's branch
+also feeds the ``axi_clk`` gate, whose enable is a toggle flop next to it. The
+generated clock ``axi_clk`` is declared at that gate's output.
+
+========================================= ========= =================
+Segment                                   Wire      Delay (estimate)
+========================================= ========= =================
+clock pin and root buffer                             25 ps
+corner to the clock channel               115 um    75 ps
+trunk and branch to the farthest slice    430 um    280 ps
+inside a slice                                      200 ps
+**insertion to a slice flop**                       **580 ps**
+``axi_clk`` gate and local branch                   120 ps
+**insertion to an AXI flop**                        **700 ps**
+========================================= ========= =================
+
+The limits are 595 ps to every flop and 715 ps through the gate, so the margin
+of about 15 ps is tight and is checked at the first clock tree. The skew limit
+of 100 ps is shared: the slice clock pins and the port block's branch are
+matched within 30 ps, and a slice's own tree holds 70 ps. Slice and top flops
+are balanced against the tree's mean arrival. The registers on the core and AXI
+port paths are kept within 62 ps (5% of the ``clk`` period) of the mean.
+The reset synchronizers and the toggle flop are placed in the port block beside
+the clock entry.
+
+
+Power grid
+----------
+
+The top's grid runs on M8 and M9, which carry no signals, and reaches each
+slice's M5 supply pins and the top's own rows. It is fed at points on the M9
+straps 50 um apart for each rail, which stand for the chip's upper grid. Each
+slice has M1 and M2 rails and M5 straps that cross its macros' M4 supply pins.
+
+The static IR drop limit of 3% a rail is shared out, because the drops of the
+two levels add:
+
+=============== ========== ===================================
+Level           Share      Load
+=============== ========== ===================================
+slice           1%         2 x 3.0 mW + 2 x 1.2 mW of SRAM
+top             2%         its own cells and eight slices
+=============== ========== ===================================
+
+At about 1 W/mm2 the 50 um feed pitch is estimated to give about 1.8% at the
+top, which leaves little margin. The straps and the feed model are therefore
+checked at the first routed top, and the strap pitch is the first thing to
+change.
+
+
+Scan plan
+---------
+
+Every flop except the reset synchronizers is a scan flop, and no chain starts
+or ends on a synchronizer. There are 4 chains in each slice and 4 in the top.
+With about 2,400 flops a slice, a slice chain is about 600 flops long
+(estimate). The chains are stitched in the layout in placement order, so the
+RTL ties the scan outputs low. Every clock gate, the ``axi_clk`` gate included,
+takes ``scan_en`` or ``test_mode`` at its test enable. SLVT cells stay under
+25% of the cells.
+
+
+Modes and constraints
+---------------------
+
+=========== ========================================== =============================
+Mode        Clocks                                     Case analysis
+=========== ========================================== =============================
+``func``    ``clk`` 1.25 ns, ``axi_clk`` 2.5 ns        ``scan_en`` 0, ``test_mode`` 0
+``shift``   ``clk`` 10 ns, every gate open             ``scan_en`` 1, ``test_mode`` 1
+=========== ========================================== =============================
+
+Setup is timed at SS, 0.63 V, 100 C, and hold at SS and at FF, with 5% OCV
+derates early and late. The uncertainty is 40 ps for setup and 8 ps for hold.
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left inside
+   * - ``req*_valid``, ``req*_data``, ``axi_phase``
+     - ``clk``
+     - 680 ps
+     - 530 ps to the first register
+   * - ``wake*``, ``req*_ready``
+     - ``clk``
+     - 625 ps
+     - 585 ps from the last register
+   * - ``s_axi_*`` inputs and outputs
+     - ``axi_clk``
+     - 1,125 ps
+     - 1,335 ps
+   * - slice link ports
+     - ``clk``
+     - 960 ps
+     - 250 ps
+
+The inside figures are the period less the outside delay and the setup
+uncertainty. ``axi_phase`` comes from the cluster like a request and takes the
+request budget. A slice keeps 250 ps of each link cycle inside, from a pin to
+its input register or from its wake register to a pin, and the same budget
+holds in all eight placements, so one abstract serves them all. The top keeps
+the other 960 ps for the link register and the wire.
+
+The reset pins are asynchronous. Each is bounded by a maximum delay of one
+``clk`` period to its synchronizer's clear, with no hold check, because the
+assertion is meant to reach the synchronizer at any time. ``test_mode`` is
+static and set by case analysis.
