@@ -1,0 +1,65 @@
+include = "signoff/plu_slice.limits.toml"
+design = "designs/plu_slice.json"
+
+[files]
+synth = "build/plu_slice/synth/plu_slice.v"
+def = "build/plu_slice/final.def"
+gds = "build/plu_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plu_slice_shift.sdc"]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# port budgets from the top's floorplan, the same for all eight placements
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "wake_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+# scan shift, timed by the tester at mid-cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after global placement, so the RTL ties scan_out low"
