@@ -1,0 +1,50 @@
+# floorplan
+set site_name asap7sc7p5t
+set slice_master plu_slice
+set port_block_width 25.0
+set channel_width 10.0
+set south_margin 4.0
+set track_step 0.048
+set slice_halo 1.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set clock_pin_offset 5.0
+set axi_span {2.0 60.0}
+set pin_layer_horizontal M6
+set pin_layer_vertical M7
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set upper_strap_width 1.6
+set upper_strap_spacing 1.6
+set m8_pitch 20.0
+set m9_pitch 25.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set upper_cut_pitch 0.114
+
+# scan
+set scan_chains {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]}
+                 {scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}}
+set slice_chains 4
+set sync_master_pattern DFFASRHQN*
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+# Links cross up to three slices, and repeaters fit only in the channels
+# between them, about 114 um apart.
+set max_wire_length 110
+# Flops stay RVT and plain or scan as the scan swap left them, so repair only
+# sizes scan flops within RVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+set place_density 0.55
