@@ -9,7 +9,7 @@ SYNTH_FILES_plu_slice := $(SLICE_RTL_FILES)
 SYNTH_FILES_yuma_plu := $(RTL_FILES)
 
 define synth_rule
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl $$(SYNTH_FILES_$(1)) constraints/$(1)_func.sdc constraints/environment.sdc
+$(BUILD)/$(1)/synth/$(1).v: $$(call content,tools/synth.tcl $$(SYNTH_FILES_$(1)) constraints/$(1)_func.sdc constraints/environment.sdc)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	@echo "synthesis of $(1) in $$(@D)"

@@ -1,0 +1,102 @@
+# layout stages: the router runs the scripts in flow/, one session a stage
+LAYPNR ?= laypnr
+LAYOUT_THREADS ?= 4
+LAYPNR_RUN = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -no_init -exit
+
+SLICE_NETLIST ?= $(BUILD)/plu_slice/synth/plu_slice.v
+TOP_NETLIST ?= $(BUILD)/yuma_plu/synth/yuma_plu.v
+SLICE_SDC ?= constraints/plu_slice_func.sdc
+TOP_SDC ?= constraints/yuma_plu_func.sdc
+
+SLICE_PLACE := $(BUILD)/plu_slice/place
+SLICE_ABSTRACT := $(BUILD)/plu_slice/abstract
+TOP_PLACE := $(BUILD)/yuma_plu/place
+
+LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
+	CELL_LEFS="$(CELL_LEFS)"
+
+SLICE_ENV = $(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
+	NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) RESULTS_DIR=$(SLICE_PLACE)
+
+TOP_ENV = $(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" \
+	LIBS="$(SS_LIBS) $(SLICE_ABSTRACT)/plu_slice_slow.lib" \
+	NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS_DIR=$(TOP_PLACE)
+
+# the checks that end the flow through global placement with an error
+CHECKED_RUN = --run-record $(@D)/logs/$(basename $(@F)).json --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW))
+LAYOUT_ALLOW ?=
+
+SLICE_SCRIPTS := flow/common/open.tcl flow/plu_slice/settings.tcl
+
+# slice
+$(SLICE_PLACE)/2_floorplan.odb: $(call content,flow/plu_slice/floorplan.tcl tools/hooks/check.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) constraints/environment.sdc) $(SLICE_NETLIST)
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) LAYOUT_HOOK=tools/hooks/check.tcl $(LAYPNR_RUN) $(CHECKED_RUN) \
+		-log $(@D)/logs/2_floorplan.log flow/plu_slice/floorplan.tcl
+
+$(SLICE_PLACE)/2_1_scan.odb: $(call content,flow/plu_slice/scan.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/2_floorplan.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/2_1_scan.log flow/plu_slice/scan.tcl
+
+$(SLICE_PLACE)/3_gpl.odb: $(call content,flow/plu_slice/gpl.tcl tools/hooks/check.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/2_1_scan.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) LAYOUT_HOOK=tools/hooks/check.tcl $(LAYPNR_RUN) $(CHECKED_RUN) \
+		-log $(@D)/logs/3_gpl.log flow/plu_slice/gpl.tcl
+
+$(SLICE_PLACE)/4_place.odb: $(call content,flow/plu_slice/place.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/3_gpl.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/4_place.log flow/plu_slice/place.tcl
+
+.PHONY: floorplan-plu_slice gpl-plu_slice place-plu_slice abstract-plu_slice
+floorplan-plu_slice: $(SLICE_PLACE)/2_floorplan.odb
+gpl-plu_slice: $(SLICE_PLACE)/3_gpl.odb
+place-plu_slice: $(SLICE_PLACE)/4_place.odb
+
+# abstract: the LEF and one timing view a corner, each in a session of its own
+ABSTRACT_CORNERS := slow typical fast
+abstract_libs = $(if $(filter slow,$(1)),$(SS_LIBS),$(if $(filter fast,$(1)),$(FF_LIBS),$(TT_LIBS))) $(MACRO_LIBS)
+
+$(SLICE_ABSTRACT)/plu_slice.lef: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_PLACE)/4_place.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=lef $(LAYPNR_RUN) -log $(@D)/logs/lef.log flow/plu_slice/abstract.tcl
+
+$(SLICE_ABSTRACT)/plu_slice_%.lib: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_PLACE)/4_place.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) LIBS="$(call abstract_libs,$*)" ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=$* \
+		$(LAYPNR_RUN) -log $(@D)/logs/$*.log flow/plu_slice/abstract.tcl
+
+abstract-plu_slice: $(SLICE_ABSTRACT)/plu_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)
+
+TOP_SCRIPTS := flow/common/open.tcl flow/yuma_plu/settings.tcl
+TOP_VIEWS := $(SLICE_ABSTRACT)/plu_slice.lef $(SLICE_ABSTRACT)/plu_slice_slow.lib
+
+# top
+$(TOP_PLACE)/2_floorplan.odb: $(call content,flow/yuma_plu/floorplan.tcl tools/hooks/check.tcl $(TOP_SCRIPTS) $(TOP_SDC) constraints/environment.sdc) $(TOP_NETLIST) $(TOP_VIEWS)
+	mkdir -p $(@D)/logs
+	$(TOP_ENV) LAYOUT_HOOK=tools/hooks/check.tcl $(LAYPNR_RUN) $(CHECKED_RUN) \
+		-log $(@D)/logs/2_floorplan.log flow/yuma_plu/floorplan.tcl
+
+$(TOP_PLACE)/2_1_scan.odb: $(call content,flow/yuma_plu/scan.tcl $(TOP_SCRIPTS)) $(TOP_PLACE)/2_floorplan.odb
+	mkdir -p $(@D)/logs
+	$(TOP_ENV) $(LAYPNR_RUN) -log $(@D)/logs/2_1_scan.log flow/yuma_plu/scan.tcl
+
+$(TOP_PLACE)/3_gpl.odb: $(call content,flow/yuma_plu/gpl.tcl tools/hooks/check.tcl $(TOP_SCRIPTS)) $(TOP_PLACE)/2_1_scan.odb
+	mkdir -p $(@D)/logs
+	$(TOP_ENV) LAYOUT_HOOK=tools/hooks/check.tcl $(LAYPNR_RUN) $(CHECKED_RUN) \
+		-log $(@D)/logs/3_gpl.log flow/yuma_plu/gpl.tcl
+
+$(TOP_PLACE)/4_place.odb: $(call content,flow/yuma_plu/place.tcl $(TOP_SCRIPTS) tools/hooks/yuma_plu_place.tcl) $(TOP_PLACE)/3_gpl.odb
+	mkdir -p $(@D)/logs
+	$(TOP_ENV) LAYOUT_HOOK=tools/hooks/yuma_plu_place.tcl $(LAYPNR_RUN) -log $(@D)/logs/4_place.log flow/yuma_plu/place.tcl
+
+.PHONY: floorplan-yuma_plu gpl-yuma_plu place-yuma_plu place
+floorplan-yuma_plu: $(TOP_PLACE)/2_floorplan.odb
+gpl-yuma_plu: $(TOP_PLACE)/3_gpl.odb
+place-yuma_plu: $(TOP_PLACE)/4_place.odb
+place: place-plu_slice abstract-plu_slice place-yuma_plu
+
+# each stage writes its DEF, and the netlist after global placement and repair
+$(foreach level,$(SLICE_PLACE) $(TOP_PLACE),$(foreach stage,2_floorplan 2_1_scan 3_gpl 4_place,\
+	$(eval $(level)/$(stage).def: $(level)/$(stage).odb)))
+$(SLICE_PLACE)/3_gpl.v $(SLICE_PLACE)/4_place.v: $(SLICE_PLACE)/%.v: $(SLICE_PLACE)/%.odb
+$(TOP_PLACE)/3_gpl.v $(TOP_PLACE)/4_place.v: $(TOP_PLACE)/%.v: $(TOP_PLACE)/%.odb

@@ -1,0 +1,3 @@
+include flow/platform.mk
+include tools/synth.mk
+include tools/layout.mk
