@@ -1,0 +1,110 @@
+# every result is rebuilt from committed files; build/ may be a link to a cache folder
+BUILD ?= build
+THREADS ?= 4
+LEVELS := plu_slice yuma_plu
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+RTL_FILES := rtl/plu_pkg.sv $(filter-out rtl/plu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL_FILES := rtl/plu_pkg.sv rtl/plu_slice.sv rtl/plu_slice_queue.sv rtl/plu_slice_wake.sv \
+	rtl/plu_bank.sv rtl/plu_sram_256x128.sv rtl/plu_sram_256x34.sv
+
+.PHONY: all
+all: place pictures
+
+# content stamps
+# A stamp is rewritten only when its file's content changes, so a stage is redone
+# when an input changes and not when a checkout gives it a new date.
+content = $(patsubst %,$(BUILD)/stamps/%.sum,$(1))
+$(BUILD)/stamps/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
+.PHONY: FORCE
+
+include tools/tools.mk
+-include model/model.mk
+
+# pictures of the placed levels
+OPENROAD ?= openroad
+# the top is drawn wide enough that single cells still show
+SLICE_PICTURE_WIDTH ?= 480
+TOP_PICTURE_WIDTH ?= 2400
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
+
+doc/images/plu_slice_place.png: scripts/picture.tcl $(SLICE_PLACE)/4_place.def
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_PLACE)/4_place.def IMAGE=$@ \
+		IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) IMAGE_REGIONS=true $(PICTURE_RUN) > $(SLICE_PLACE)/logs/picture.log 2>&1
+
+doc/images/yuma_plu_place.png: scripts/picture.tcl $(TOP_PLACE)/4_place.def
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_PLACE)/4_place.def IMAGE=$@ \
+		IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_PLACE)/logs/picture.log 2>&1
+
+.PHONY: pictures
+pictures: doc/images/plu_slice_place.png doc/images/yuma_plu_place.png
+
+# floorplan and scan targets of the placed levels
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
+SLICE_CHECK_DEF ?= $(SLICE_PLACE)/4_place.def
+check_inputs_plu_slice = $(SLICE_CHECK_DEF) --floorplan $(SLICE_PLACE)/2_floorplan.def \
+	--settings flow/plu_slice/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+check_inputs_yuma_plu = $(TOP_PLACE)/4_place.def --settings flow/yuma_plu/settings.tcl \
+	--lef $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.case))
+CHECK_LEVELS ?= $(LEVELS)
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(if $(filter plu_slice,$(CHECK_LEVELS)),$(SLICE_PLACE)/2_floorplan.def $(SLICE_CHECK_DEF)) \
+		$(if $(filter yuma_plu,$(CHECK_LEVELS)),$(TOP_PLACE)/4_place.def)
+	$(foreach level,$(CHECK_LEVELS),$(CHECK_FLOORPLAN) $(level) $(check_inputs_$(level)) &&) true
+
+# passes only if the check finds a fault in every bad case of the levels checked
+check-floorplan-bad: check-floorplan
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+		level=$$(sed -n 's/^level //p' $$case); \
+		case " $(CHECK_LEVELS) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
+		if [ "$$level" = plu_slice ]; then inputs="$(check_inputs_plu_slice)"; \
+		else inputs="$(check_inputs_yuma_plu)"; fi; \
+		output=$$($(CHECK_FLOORPLAN) $$level $$inputs --case $$case 2>&1); status=$$?; \
+		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
+			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
+		else \
+			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# sign-off runs while working
+# Each run gets its own folder, since a run empties the one it writes.
+.PHONY: function-% early-plu_slice early-yuma_plu lock
+lock:
+	$(SIGNOFF) lock
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/$*
+
+early-plu_slice: $(SLICE_PLACE)/3_gpl.def
+	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/plu_slice
+
+early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
+	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/yuma_plu
+
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# continuous integration: the test command that every landing must pass
+.PHONY: ci
+ci: lock model-test
+	$(MAKE) function-plu_slice
+	$(MAKE) function-yuma_plu
+	$(MAKE) gpl-plu_slice
+	$(MAKE) equiv-plu_slice
+	$(MAKE) early-plu_slice early-yuma_plu
+	$(MAKE) check-floorplan-bad CHECK_LEVELS=plu_slice SLICE_CHECK_DEF=$(SLICE_PLACE)/3_gpl.def
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*
