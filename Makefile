@@ -22,7 +22,7 @@ $(BUILD)/stamps/%.sum: % FORCE
 .PHONY: FORCE
 
 include tools/tools.mk
--include model/model.mk
+include model/model.mk
 
 # pictures of the placed levels
 OPENROAD ?= openroad
