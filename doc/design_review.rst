@@ -4,7 +4,7 @@ Yuma-PLU design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the plan was fixed before the RTL was written. Rows S1 to S3 come
-from a second review of the changed plan. The last column names the bench runs
+from a second review of the changed plan, and row M1 from the message model. The last column names the bench runs
 (``test=NAME``), models or checks that cover each case. The two Murphi models,
 the bank pipeline model and the message model, are run by ``make model``.
 
@@ -47,7 +47,8 @@ the bank pipeline model and the message model, are run by ``make model``.
      - While its oldest acquire is short of entries, the bank performs its
        oldest release that overtakes no older request of the same port and
        quad. Acquires leave two credits to releases, and a sticky flag
-       records the event.
+       records the event. A request takes its credit on entering its
+       slice's link buffer (row M1).
      - ``test=errors``, message model with the rule switched off
    * - R4
      - The origin was an AXI-domain register. An AXI reset alone sets it to
@@ -144,8 +145,18 @@ the bank pipeline model and the message model, are run by ``make model``.
        which then waits without bound.
      - serious
      - The places go to the offering ports from a rotating pointer, so a port
-       is passed over at most three times.
+       that has the credit it needs is passed over at most three times.
      - ``test=arbitration``
+   * - M1
+     - With the 8-acquire rule broken, a core's acquire to a slice whose bank
+       holds a short acquire waits for credit at the head of the link buffer.
+       The owner's release from another port enters the buffer behind it and
+       never reaches the bank, so the parked waiters are never woken.
+     - serious
+     - A request takes its queue credit when it is admitted into the link
+       buffer. An acquire without credit waits in its own port's skid buffer
+       and holds up no other port.
+     - message model with the rule switched off
 
 The review also recomputed the plan's budgets and found no fault in the slice
 area, the top outline, the pin counts, the link wires, the update loop or the

@@ -376,8 +376,9 @@ A release by core c with tag t and mask m treats each pixel i of m as follows:
 * A pixel not owned by (c, t) is left unchanged.
 
 A release with at least one pixel of m not owned by (c, t) increments
-``NONOWNER_RELEASES`` once. A release never sends a wake to the releasing
-fragment.
+``NONOWNER_RELEASES`` once. Under the core rules a release never sends a wake
+to the releasing fragment. A fragment that breaks them by acquiring a pixel it
+already waits for parks twice, and its own release of that pixel then wakes it.
 
 Wakes are never merged. Each woken waiter receives its own wake with a one-hot
 mask, even when one release hands several pixels to one fragment, and the
@@ -457,11 +458,13 @@ A core connected to a request port must keep these rules:
   outstanding.
 * A core does not reuse a tag for a new fragment while the old fragment owns or
   waits for any pixel.
+* A fragment does not acquire a pixel that it already waits for.
 * A core takes every wake in the cycle it is presented.
 
 A core that breaks the 8-acquire rule can exhaust a bank's pool
-(`Waiter pool short`_), but the unit stays live as long as the owners keep
-releasing.
+(`Waiter pool short`_). The unit stays live as long as the owners keep
+releasing, provided no release is sent behind an acquire of its own port that
+waits for the short bank.
 
 Flow control
 ~~~~~~~~~~~~
@@ -469,23 +472,27 @@ Flow control
 Each request port has a two-entry skid buffer, and ``reqN_ready`` is a
 register that shows whether the buffer can take a request. From the skid
 buffer a request moves into the link buffer of its slice. Every slice has a
-link buffer of 4 entries (``LINK_BUFFER_DEPTH``) in the top, which takes up to
-one request from each port in a cycle and sends one request a cycle over the
-link, in first-in first-out order. An empty link buffer passes a request
+link buffer of 4 entries (``LINK_BUFFER_DEPTH``) in the top, which admits up
+to one request from each port in a cycle and sends one request a cycle over the
+link whenever it holds one, in first-in first-out order. An empty link buffer passes a request
 straight to the link.
 
-When more ports offer requests to a link buffer than it has free places, the
-places go to the offering ports in port order starting at a rotating pointer.
-The pointer then moves to the port after the last one accepted. When all
-offering ports fit, all are taken and written in order from the pointer, and
-the pointer moves in the same way. A waiting port is passed over at most three
-times.
+In every cycle the link buffer takes the offering ports in port order, starting
+at a rotating pointer. A port is admitted when a place is free and the credit
+that its request needs remains after the ports admitted ahead of it. A port
+that is refused is passed over, and the ports after it can still be admitted.
+The pointer then moves to the port after the last one admitted. While it has
+the credit it needs, a waiting port is passed over at most three times.
 
 The top holds a credit counter for every slice queue, from 0 to
-``SLICE_QUEUE_DEPTH``. A request goes over the link only with a credit, and an
-acquire only while more than 2 credits (``ACQUIRE_CREDIT_RESERVE``) remain,
-which keeps room in the queue for releases. An acquire that waits for credit
-holds the requests behind it in the same link buffer.
+``SLICE_QUEUE_DEPTH``. A request takes its credit when it is admitted into the
+link buffer, so every entry of the link buffer already holds a place in the
+queue. An acquire is admitted only while more than 2 credits
+(``ACQUIRE_CREDIT_RESERVE``) remain after the requests admitted ahead of it in
+the same cycle, and a release only while at least one remains, which keeps
+room in the queue for releases. A request that is not admitted waits in its
+port's skid buffer, so an acquire that waits for credit never holds up a
+request of another port.
 
 After its reset ends, each bank of a slice writes zero to its 256 state words.
 When both banks are done, the slice pulses ``req_credit`` in
@@ -541,7 +548,8 @@ delivered was performed before every request accepted after that wake.
      - Interleaved by round-robin among the slice wake buffers. The order is
        free.
    * - Several ports offering to one full link buffer
-     - Served in rotating order. No port is passed over more than three times.
+     - Served in rotating order. While it has the credit it needs, no port is
+       passed over more than three times.
    * - Acquire short of waiter entries
      - See `Waiter pool short`_.
    * - ``ORIGIN`` write and requests in flight
@@ -572,7 +580,11 @@ The bank then:
   the same quad precedes, so the per-port, per-quad order holds,
 * tries the acquire again after each release it completes.
 
-The acquire credit reserve keeps releases flowing into the queue meanwhile. The
+Because an acquire that lacks credit waits in its port's skid buffer, the
+acquire credit reserve keeps the releases of other ports flowing into the
+queue meanwhile. A core that breaks the rule can stall its own later requests:
+its release of the held quad waits behind the held acquire, and every request
+of its port waits behind an acquire that lacks credit. The
 other bank of the slice is not affected.
 
 
@@ -592,9 +604,12 @@ release to the fourth waiter's wake, four-pixel release  13      17
 ======================================================== ======= =======
 
 A bank completes one read-modify-write every two cycles, the same quad
-included. An operation that parks k pixels, or a release that wakes k waiters,
-occupies its bank for at most 2 + 2k cycles, and a following operation on the
-same quad starts no later than that.
+included, on a stream of operations that arrive back to back. An operation
+that parks k pixels, or a release that wakes k waiters, occupies its bank for
+at most 2 + 2k cycles in such a stream. When operation A is read at edge t and
+a same-quad operation B at t+1, B's state word is written no later than
+t + 3 + 2kA + 2kB. An operation that arrives on its own two cycles after an
+operation with k = 0 is read one cycle later than in a stream.
 
 The unit sustains 4 requests a cycle, one on every port, on this workload. Core
 c streams over its own aligned 16x16-quad tile, whose corner is at quad
@@ -625,9 +640,17 @@ cycle n+1 is not. In every other cycle the toggle alternates. A stuck
 ``axi_phase``, high or low, leaves the toggle alternating, and ``axi_clk`` never
 stops.
 
-After the AXI reset ends the toggle only alternates. Every cycle in which
-``axi_phase`` differs from the toggle sets ``STATUS.PHASE_MISMATCH``, and the
-period of ``axi_clk`` does not change.
+After the AXI reset ends the toggle only alternates. Every cycle in which the
+AXI domain is out of reset and ``axi_phase`` differs from the toggle sets
+``STATUS.PHASE_MISMATCH`` at the edge that closes the next cycle, and the
+period of ``axi_clk`` does not change. Because the AXI reset takes effect 2 to
+3 cycles after ``axi_rst_n`` falls (`Resets`_), a mismatch in those cycles
+also sets the flag.
+
+The toggle has no reset, because clearing it would stop ``axi_clk``. Its phase
+is unknown at power-up until the first rise of ``axi_phase`` while
+``axi_rst_n`` is asserted, so the cluster must give one such rise during its
+power-up AXI reset. The edges still alternate without it.
 
 
 Resets
@@ -661,7 +684,10 @@ later than the top.
      - Locks, waiters, ``ORIGIN``, ``STATUS``, ``POOL_SHORT_BANKS``, the
        counters, and the request and wake ports.
 
-No port accepts a transfer while the logic behind it is in reset:
+Ready signals are registers, so a transfer completed at the very edge at which
+a reset takes effect is lost with the rest of the state behind that port, like
+every other request in flight. No port accepts a transfer while the logic
+behind it is in reset:
 
 * While the main domain is in reset, every ``reqN_ready`` and ``wakeN_valid``
   is low, and the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and

@@ -88,8 +88,16 @@ same address it takes the word from the in-flight register instead of the
 SRAM. A release with k waiters reads the waiter entries back to back from
 t+2, sends each wake as its entry is registered, and writes its state word once
 at t+3+k. A same-quad follower that has already read holds its update until
-that word is in the in-flight register. Waiter SRAM writes not yet performed
-are forwarded to reads of the same entry.
+that word is in the in-flight register. Waiter entries are written at the
+edge at which they are made, and no read of the same entry can come sooner, so
+the waiter SRAM needs no forwarding.
+
+Each bank reserves room for the wakes that an operation can make before it
+reads the operation: five places per bank in one ten-entry wake buffer of the
+slice, so a grant fits beside a four-pixel release. Two wakes made in the same
+cycle leave bank 0's first. An acquire pairs with the operation read just
+before it only while at least 8 waiter entries are free, so nothing is read
+behind an acquire that could turn out short.
 
 
 Sizing parameter

@@ -31,91 +31,105 @@ module plu_req_xbar
     logic [NUM_CORES-1:0][PORT_WIDTH-1:0] place;
     logic [NUM_CORES-1:0][PORT_WIDTH-1:0] port_at;
     logic [COUNT_WIDTH-1:0] count;
-    logic [COUNT_WIDTH-1:0] free;
     logic [INDEX_WIDTH-1:0] read_index;
     logic [INDEX_WIDTH-1:0] write_index;
     slice_request_t [LINK_BUFFER_DEPTH-1:0] entry;
 
-    logic [NUM_CORES-1:0][COUNT_WIDTH-1:0] rank;
+    logic [CREDIT_WIDTH-1:0] credits;
+    logic credit_returned;
+    logic [NUM_CORES-1:0] acquire_room;
+    logic [NUM_CORES-1:0] release_room;
+
+    logic [NUM_CORES-1:0] offer_at;
+    logic [NUM_CORES-1:0] acquire_at;
+    logic [NUM_CORES-1:0] first_room_at;
+    logic [NUM_CORES-1:0] admit_at;
+    logic [NUM_CORES-1:0][NUM_CORES-1:0] more_at;
+    logic [NUM_CORES-1:0] more;
+    logic [NUM_CORES-1:0][PORT_WIDTH-1:0] ahead_at;
+    logic [COUNT_WIDTH-1:0] admitted;
+
     logic [NUM_CORES-1:0] accept;
     logic [NUM_CORES-1:0][INDEX_WIDTH-1:0] target;
-    logic [COUNT_WIDTH-1:0] offered;
-    logic [COUNT_WIDTH-1:0] accepted;
-    logic any_offered;
     logic any_accepted;
     logic [PORT_WIDTH-1:0] first_port;
     logic [PORT_WIDTH-1:0] last_port;
-
-    logic [CREDIT_WIDTH-1:0] credits;
-    logic credit_returned;
-    logic acquire_allowed;
-    logic release_allowed;
     slice_request_t candidate;
-    logic candidate_valid;
     logic send;
 
     for (genvar p = 0; p < NUM_CORES; p++) begin : g_offer
       assign offer[p] = offer_valid[p] && (offer_slice[p] == SLICE_WIDTH'(s));
     end
 
-    // rotating admission
-    assign free = COUNT_WIDTH'(LINK_BUFFER_DEPTH) - count;
-
-    for (genvar p = 0; p < NUM_CORES; p++) begin : g_place
-      assign place[p] = PORT_WIDTH'(p) - pointer;
-      assign port_at[p] = pointer + PORT_WIDTH'(p);
+    // room after a requests admitted ahead, falling with a
+    for (genvar a = 0; a < NUM_CORES; a++) begin : g_room
+      assign release_room[a] = (count < COUNT_WIDTH'(LINK_BUFFER_DEPTH - a)) && (credits > CREDIT_WIDTH'(a));
+      assign acquire_room[a] = release_room[a] && (credits > CREDIT_WIDTH'(ACQUIRE_CREDIT_RESERVE + a));
     end
 
+    // rotating admission
+    for (genvar k = 0; k < NUM_CORES; k++) begin : g_position
+      assign port_at[k] = pointer + PORT_WIDTH'(k);
+      assign offer_at[k] = offer[port_at[k]];
+      assign acquire_at[k] = offer_data[port_at[k]].acquire;
+      assign first_room_at[k] = acquire_at[k] ? acquire_room[0] : release_room[0];
+    end
+
+    // credits are taken on admission, so an acquire short of credit stays in its
+    // port's skid buffer and holds up no release of another port in the link buffer
     always_comb begin
-      for (int p = 0; p < NUM_CORES; p++) begin
-        rank[p] = '0;
-        for (int q = 0; q < NUM_CORES; q++) begin
-          if (offer[q] && (place[q] < place[p])) begin
-            rank[p] = rank[p] + 1'b1;
-          end
+      // count admitted ahead as a thermometer (bit j set for more than j) for a short chain
+      more = '0;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        more_at[k] = more;
+        admit_at[k] = offer_at[k] && |((acquire_at[k] ? acquire_room : release_room) & ~more);
+        if (admit_at[k]) begin
+          more = {more[NUM_CORES-2:0], 1'b1};
         end
-        accept[p] = offer[p] && (rank[p] < free);
       end
     end
 
-    // an empty buffer takes every offer, so the first offer is the first accepted
     always_comb begin
-      offered = '0;
+      admitted = '0;
+      for (int k = 0; k < NUM_CORES; k++) begin
+        ahead_at[k] = '0;
+        for (int j = 0; j < NUM_CORES - 1; j++) begin
+          ahead_at[k] = ahead_at[k] + PORT_WIDTH'(more_at[k][j]);
+        end
+        admitted = admitted + COUNT_WIDTH'(admit_at[k]);
+      end
+    end
+
+    for (genvar p = 0; p < NUM_CORES; p++) begin : g_accept
+      assign place[p] = PORT_WIDTH'(p) - pointer;
+      assign accept[p] = admit_at[place[p]];
+      assign target[p] = write_index + INDEX_WIDTH'(ahead_at[place[p]]);
+    end
+
+    assign any_accepted = |admit_at;
+    assign taken_by_slice[s] = accept;
+
+    // the first offer with room is the first admitted, found apart from the admission chain
+    always_comb begin
       first_port = pointer;
       last_port = pointer;
       for (int k = NUM_CORES - 1; k >= 0; k--) begin
-        if (offer[port_at[k]]) begin
+        if (offer_at[k] && first_room_at[k]) begin
           first_port = port_at[k];
         end
       end
       for (int k = 0; k < NUM_CORES; k++) begin
-        if (accept[port_at[k]]) begin
+        if (admit_at[k]) begin
           last_port = port_at[k];
-        end
-        if (offer[k]) begin
-          offered = offered + 1'b1;
         end
       end
     end
 
-    assign accepted = (offered < free) ? offered : free;
-
-    assign any_offered = |offer;
-    assign any_accepted = |accept;
-    assign taken_by_slice[s] = accept;
-
     // link output, bypassing the buffer when it is empty
-    assign acquire_allowed = credits > CREDIT_WIDTH'(ACQUIRE_CREDIT_RESERVE);
-    assign release_allowed = credits != '0;
     assign candidate = (count == '0) ? offer_data[first_port] : entry[read_index];
-    assign candidate_valid = (count != '0) || any_offered;
-    assign send = candidate_valid && (candidate.acquire ? acquire_allowed : release_allowed);
+    assign send = (count != '0) || any_accepted;
 
-    // a bypassed request is written too and read past at once, which keeps the credit check off the write path
-    for (genvar p = 0; p < NUM_CORES; p++) begin : g_target
-      assign target[p] = write_index + INDEX_WIDTH'(rank[p]);
-    end
-
+    // a bypassed request is written too and read past at once
     always_ff @(posedge clk) begin
       for (int p = 0; p < NUM_CORES; p++) begin
         if (accept[p]) begin
@@ -135,9 +149,9 @@ module plu_req_xbar
         if (any_accepted) begin
           pointer <= last_port + 1'b1;
         end
-        count <= count + accepted - send;
+        count <= count + admitted - COUNT_WIDTH'(send);
         read_index <= read_index + INDEX_WIDTH'(send);
-        write_index <= write_index + INDEX_WIDTH'(accepted);
+        write_index <= write_index + INDEX_WIDTH'(admitted);
         link_valid[s] <= send;
       end
     end
@@ -146,19 +160,21 @@ module plu_req_xbar
       link_data[s] <= candidate;
     end
 
-    // queue credits, the returns registered at the end of the long wire
+    // queue credits, taken on admission and returned registered at the end of the long wire
     always_ff @(posedge clk) begin
       if (reset) begin
         credit_returned <= 1'b0;
         credits <= '0;
       end else begin
         credit_returned <= req_credit[s];
-        credits <= credits + credit_returned - send;
+        credits <= credits + CREDIT_WIDTH'(credit_returned) - CREDIT_WIDTH'(admitted);
       end
     end
 
     assign credits_full[s] = credits == CREDIT_WIDTH'(SLICE_QUEUE_DEPTH);
 
+    bypass_first: assert property (@(posedge clk) disable iff (reset !== 1'b0) (count == '0 && any_accepted) |-> accept[first_port]);
+    credit_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) CREDIT_WIDTH'(admitted) <= credits);
     credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_WIDTH'(SLICE_QUEUE_DEPTH));
     buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= COUNT_WIDTH'(LINK_BUFFER_DEPTH));
 

@@ -414,9 +414,17 @@ end;
 
 -- top: skid buffer to link buffer, in any order between ports
 
+-- credits equal the queue places that neither the queue nor the link buffer
+-- holds, so a credit is taken on admission and returns as an entry leaves
+function credits(): 0..QUEUE_DEPTH;
+begin
+  return QUEUE_DEPTH - queue.count - link.count;
+end;
+
 ruleset c: core_t do
   rule "skid buffer to link buffer"
     skid[c].count > 0 & link.count < LINK_DEPTH
+    & credits() > (skid[c].entries[0].acquire ? CREDIT_RESERVE : 0)
   ==>
   begin
     link.entries[link.count] := skid[c].entries[0];
@@ -429,12 +437,12 @@ ruleset c: core_t do
   end;
 end;
 
--- credits equal the free queue places, so a credit returns as an entry leaves
+-- every entry of the link buffer holds a credit
 rule "link to slice queue"
   link.count > 0
-  & QUEUE_DEPTH - queue.count > (link.entries[0].acquire ? CREDIT_RESERVE : 0)
 ==>
 begin
+  assert queue.count < QUEUE_DEPTH "slice queue overflow";
   queue.entries[queue.count] := link.entries[0];
   queue.count := queue.count + 1;
   for k: 0..LINK_DEPTH-2 do
