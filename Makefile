@@ -41,8 +41,14 @@ doc/images/yuma_plu_place.png: scripts/picture.tcl $(TOP_PLACE)/4_place.def
 	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_PLACE)/4_place.def IMAGE=$@ \
 		IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_PLACE)/logs/picture.log 2>&1
 
+# the small copy is the README's
+doc/images/yuma_plu_small.png: scripts/picture.tcl $(TOP_PLACE)/4_place.def
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_PLACE)/4_place.def IMAGE=$@ \
+		IMAGE_WIDTH=640 IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_PLACE)/logs/picture_small.log 2>&1
+
 .PHONY: pictures
-pictures: doc/images/plu_slice_place.png doc/images/yuma_plu_place.png
+pictures: doc/images/plu_slice_place.png doc/images/yuma_plu_place.png doc/images/yuma_plu_small.png
 
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
@@ -85,7 +91,7 @@ lock:
 function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/$*
 
-early-plu_slice: $(SLICE_PLACE)/3_gpl.def
+early-plu_slice: $(SLICE_PLACE)/4_place.def
 	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/plu_slice
 
 early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
@@ -96,14 +102,16 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 # continuous integration: the test command that every landing must pass
+# The slice goes on to detailed placement, so that the placed-design check sees
+# legal cell positions.
 .PHONY: ci
 ci: lock model-test
 	$(MAKE) function-plu_slice
 	$(MAKE) function-yuma_plu
-	$(MAKE) gpl-plu_slice
-	$(MAKE) equiv-plu_slice
+	$(MAKE) place-plu_slice
+	$(MAKE) equiv-plu_slice EQUIV_NETLIST=$(SLICE_PLACE)/4_place.v
 	$(MAKE) early-plu_slice early-yuma_plu
-	$(MAKE) check-floorplan-bad CHECK_LEVELS=plu_slice SLICE_CHECK_DEF=$(SLICE_PLACE)/3_gpl.def
+	$(MAKE) check-floorplan-bad CHECK_LEVELS=plu_slice
 
 .PHONY: clean
 clean:

@@ -43,6 +43,13 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.625]
 
+# scan pins in the functional mode, which stitching joins to the top's chains
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
 # scan shift, timed by the tester at mid-cycle
 [[timing.port]]
 name = "*"
