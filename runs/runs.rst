@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run that reached a stage of the flow, newest last. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
+uncertainty. Placement figures use wires estimated from placement and ideal
+clocks, so they are estimates until the clock tree and routing exist. Hold,
+overflow and DRC are not measured before those stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - s1
+     - 6cf3692, queue depth 8 to 32
+     - plu_slice
+     - synthesis
+     - see record
+     -
+     - not run
+     - not run
+     - not run
+     - 13,631 to 26,817
+     - `Queue depth at the first synthesis <s1_queue_depth.rst>`_
+   * - p1
+     - 60a2fb5 with the top RTL of 8b9012b
+     - yuma_plu
+     - placement
+     - -248.1
+     - -8,018
+     - not run
+     - not run
+     - not run
+     - 85% of core
+     - `Wake link at the first top placement <p1_top_links.rst>`_
+   * - p2
+     - as p1, link layers and repair order
+     - yuma_plu
+     - placement
+     - +96.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 85% of core
+     - `Wake link at the first top placement <p1_top_links.rst>`_
+   * - p3
+     - 8438a60
+     - plu_slice
+     - placement
+     - +65.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,991 cells, 6,186 um2 (58%)
+     - `Trial placement of both levels <p3_trial_placement.rst>`_
+   * - p3
+     - 8438a60
+     - yuma_plu
+     - placement
+     - +76.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,759 cells, 89,313 um2 (85%)
+     - `Trial placement of both levels <p3_trial_placement.rst>`_
