@@ -507,9 +507,14 @@ count cycles.
 
 A slice sends at most one wake a cycle and only while it holds a wake credit.
 Its wake credit counter resets to 4 (``WAKE_BUFFER_DEPTH``), and the top pulses
-``wake_credit`` each time an entry leaves that slice's wake buffer. A bank
-starts an operation only when it can take every wake that the operation can
-produce, so no wake is ever dropped. In the top, every core port chooses in
+``wake_credit`` each time an entry leaves that slice's wake buffer. Each bank
+has 8 entries of its slice's wake buffer, which holds 16. A bank reads an
+operation only while at least 4 of its entries are free. It reserves 1 entry
+for an acquire and 1 for each pixel in the mask of a release, and a release
+frees the entries it did not use when it writes its state word. An entry in use
+is freed when its wake leaves the slice. No wake is ever dropped, and an
+operation read in the cycle after another one is never held back for wake room
+unless wakes made earlier by the bank are still waiting in the buffer. In the top, every core port chooses in
 round-robin order among the slice wake buffers whose oldest entry is for that
 core.
 

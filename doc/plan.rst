@@ -93,8 +93,11 @@ edge at which they are made, and no read of the same entry can come sooner, so
 the waiter SRAM needs no forwarding.
 
 Each bank reserves room for the wakes that an operation can make before it
-reads the operation: five places per bank in one ten-entry wake buffer of the
-slice, so a grant fits beside a four-pixel release. Two wakes made in the same
+reads the operation: eight places per bank in one 16-entry wake buffer of the
+slice. An acquire reserves one place, and a release reserves one for each pixel
+of its mask and returns those it did not use when it writes its state word. A
+bank reads only while four of its places are free, so an operation can pair
+with a four-pixel release read just before it. Two wakes made in the same
 cycle leave bank 0's first. An acquire pairs with the operation read just
 before it only while at least 8 waiter entries are free, so nothing is read
 behind an acquire that could turn out short.

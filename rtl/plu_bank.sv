@@ -29,8 +29,9 @@ module plu_bank
   // a four-pixel acquire that opens four lists takes eight entries
   localparam int PARK_ENTRIES_MAX = 2 * PIXELS;
 
-  // wake slots of a bank in the slice, enough for a grant beside a four-pixel release
-  localparam int WAKE_QUOTA = PIXELS + 1;
+  // wake slots of a bank in the slice, enough for two paired four-pixel operations
+  localparam int WAKE_QUOTA = 2 * PIXELS;
+  localparam int ROOM_WIDTH = $clog2(WAKE_QUOTA + 1);
 
   typedef struct packed {
     logic acquire;
@@ -77,7 +78,7 @@ module plu_bank
 
   logic [COUNT_WIDTH-1:0] free_count;
   logic [ENTRIES-1:0] free_map;
-  logic [2:0] wake_room;
+  logic [ROOM_WIDTH-1:0] wake_room;
   operation_t hold_op;
   logic retry_armed;
 
@@ -113,7 +114,7 @@ module plu_bank
   // last edge or one in a later update cycle that does not write at the next edge
   always_comb begin
     issue_ready = 1'b0;
-    if (!clearing && !wait_valid && wake_room >= 3'(PIXELS)) begin
+    if (!clearing && !wait_valid && wake_room >= ROOM_WIDTH'(PIXELS)) begin
       if (!read_valid && !work_valid) begin
         issue_ready = 1'b1;
       end else if (read_valid && !work_valid) begin
@@ -460,10 +461,10 @@ module plu_bank
   // wake room
   always_ff @(posedge clk) begin
     if (reset) begin
-      wake_room <= 3'(WAKE_QUOTA);
+      wake_room <= ROOM_WIDTH'(WAKE_QUOTA);
     end else begin
-      wake_room <= wake_room - (issue_fire ? issue_op.need : 3'd0)
-                 + (active && final_cycle ? reserve_after : 3'd0) + 3'(wake_done);
+      wake_room <= wake_room - (issue_fire ? ROOM_WIDTH'(issue_op.need) : '0)
+                 + (active && final_cycle ? ROOM_WIDTH'(reserve_after) : '0) + ROOM_WIDTH'(wake_done);
     end
   end
 
@@ -550,7 +551,7 @@ module plu_bank
       assert (free_count == COUNT_WIDTH'($countones(free_map)));
       assert (!(short && read_valid));
       assert (!(hold_valid && offer_taken && offer_request.acquire));
-      assert (wake_room <= 3'(WAKE_QUOTA));
+      assert (wake_room <= ROOM_WIDTH'(WAKE_QUOTA));
       assert (!(wake_valid && reserve_left == 3'd0));
       assert (!(pair_open && pair_follower_active && final_cycle && pair_edges_now == 6'd0));
       assert (!(pair_open && !(pair_follower_active && final_cycle) && pair_edges_now <= 6'd1));

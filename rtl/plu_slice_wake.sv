@@ -13,8 +13,8 @@ module plu_slice_wake
   input  logic wake_credit
 );
 
-  // every bank reserves up to one grant and a four-pixel release
-  localparam int DEPTH = BANKS_PER_SLICE * (MASK_WIDTH + 1);
+  // every bank reserves up to two four-pixel operations
+  localparam int DEPTH = BANKS_PER_SLICE * 2 * MASK_WIDTH;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int CREDIT_WIDTH = $clog2(WAKE_BUFFER_DEPTH + 1);
 

@@ -222,6 +222,7 @@ module plu_slice_tb;
 
   int start_cycle;
   int grant_cycle;
+  int wakes_before;
 
   initial begin
     repeat (5) @(posedge clk);
@@ -268,6 +269,28 @@ module plu_slice_tb;
     send_queue.push_back(request(0, 1, 9, 4'h1, 1, 4, 4));
     settle();
     send_queue.push_back(request(0, 1, 9, 4'h1, 2, 5, 5));
+    settle();
+
+    // an acquire pairs with a four-pixel release of its quad, with no waiter and with one
+    send_queue.push_back(request(1, 0, 12, 4'hf, 0, 6, 6));
+    send_queue.push_back(request(1, 0, 13, 4'hf, 0, 6, 6));
+    settle();
+    send_queue.push_back(request(1, 0, 13, 4'h1, 1, 8, 8));
+    settle();
+    wakes_before = wake_count;
+    send_queue.push_back(request(0, 0, 12, 4'hf, 0, 6, 6));
+    send_queue.push_back(request(1, 0, 12, 4'h8, 0, 7, 7));
+    wait (wake_count == wakes_before + 1);
+    check_latency("paired grant, no waiter", last_wake - 1 - last_capture, 3);
+    settle();
+    send_queue.push_back(request(0, 0, 13, 4'hf, 0, 6, 6));
+    send_queue.push_back(request(1, 0, 13, 4'h8, 0, 7, 7));
+    wait (wake_count == wakes_before + 3);
+    check_latency("paired grant, one waiter", last_wake - 1 - last_capture, 5);
+    settle();
+    send_queue.push_back(request(0, 0, 12, 4'h8, 0, 7, 7));
+    send_queue.push_back(request(0, 0, 13, 4'h8, 0, 7, 7));
+    send_queue.push_back(request(0, 0, 13, 4'h1, 1, 8, 8));
     settle();
 
     // same quad back to back in both banks, with a non-owner release
