@@ -102,12 +102,14 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 # continuous integration: the test command that every landing must pass
-# The slice goes on to detailed placement, so that the placed-design check sees
-# legal cell positions.
-.PHONY: ci
+# The function checks of both levels and the slice's layout run side by side,
+# four cores each. The slice goes on to detailed placement, so that the
+# placed-design check sees legal cell positions.
+.PHONY: ci ci-layout
 ci: lock model-test
-	$(MAKE) function-plu_slice
-	$(MAKE) function-yuma_plu
+	$(MAKE) -j 3 function-plu_slice function-yuma_plu ci-layout
+
+ci-layout:
 	$(MAKE) place-plu_slice
 	$(MAKE) equiv-plu_slice EQUIV_NETLIST=$(SLICE_PLACE)/4_place.v
 	$(MAKE) early-plu_slice early-yuma_plu
