@@ -138,56 +138,60 @@ The cell average of 0.12 um2 is the upper end of the range for ASAP7 logic
 about 2,400 flops (estimate) in its free maps, queue and word registers, and a
 scan flop (``SDFHx1``) is 0.36 um2 against about 0.08 um2 for the average
 gate. The slice is therefore a square of 105 x 105 um (estimate). A macro is
-84 um tall, which leaves a 21 um strip at one end of each side.
+84 um tall, which leaves a strip of about 20 um along the south edge.
 
 Slice placement
 ~~~~~~~~~~~~~~~
 
-Coordinates are given for the slice in R0. Both SRAMs have every signal pin on
-one M4 edge, on their west side in R0.
+The outline is set from the synthesized cell area and the macro area at 54%
+utilization and is square. For the first placement (run p3) this gave
+103.68 x 103.68 um. Coordinates below are for that outline with the slice in
+R0. Every SRAM has all its signal pins on one M4 edge, its west side in R0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 14 36
+   :widths: 26 28 12 34
 
    * - Macro
      - Position (um)
      - Orientation
      - Placement
-   * - bank 0 ``fakeram_256x128``
-     - x 0 to 16.72, y 21 to 105
-     - MY
-     - West boundary, pins facing east
    * - bank 0 ``fakeram7_256x34``
-     - x 38 to 46.93, y 63 to 105
-     - R0
-     - North boundary, pins facing west
-   * - bank 1 ``fakeram7_256x34``
-     - x 58.07 to 67, y 63 to 105
+     - x 0 to 8.93, y 61.68 to 103.68
      - MY
-     - North boundary, pins facing east
-   * - bank 1 ``fakeram_256x128``
-     - x 88.28 to 105, y 21 to 105
+     - Northwest corner, pins facing east
+   * - bank 0 ``fakeram_256x128``
+     - x 35.12 to 51.84, y 19.68 to 103.68
      - R0
-     - East boundary, pins facing west
+     - North boundary, middle, pins facing west
+   * - bank 1 ``fakeram_256x128``
+     - x 51.84 to 68.56, y 19.68 to 103.68
+     - MY
+     - North boundary, middle, pins facing east
+   * - bank 1 ``fakeram7_256x34``
+     - x 94.75 to 103.68, y 61.68 to 103.68
+     - R0
+     - Northeast corner, pins facing west
 
-Every macro stands flush with the slice boundary with its pins toward its own
-bank's logic, so bank 0 is placed between x 17 and 38 and bank 1 between x 67
-and 88. The queue and the wake logic are placed in the south band between the
-banks, near the link pins.
+The two state SRAMs stand back to back in the middle of the north edge, and
+each waiter SRAM stands at its bank's outer corner, so every pin edge faces its
+own bank: bank 0 is placed between the west corner SRAM and the middle, bank 1
+between the middle and the east corner SRAM. The queue and the wake logic are
+placed in the band south of the SRAMs, which also joins the two banks.
 
 The state SRAM has its read data pins over the first 37 um of its pin edge,
 its write data pins from 39 to 76 um, and its address and control pins above
-them. The read data and in-flight registers are placed along the read data
-pins and the write data mux along the write data pins. A strip 3 um wide along
-the 76 um of data pins is kept for the hold buffers on the macro inputs, about
-900 a bank (estimate), because the macro's 50 ps hold time at the fast corner
-cannot be met by placement alone.
+them. The read data and in-flight registers are kept in a region 8 um wide
+along the read data pins, and the write data mux in a region 10 um wide along
+the write data pins. A strip 4 um wide along the pin edge of every SRAM is held
+at 40% placement density for the hold buffers on the macro inputs, about 900 a
+bank (estimate), because the macro's 50 ps hold time at the fast corner cannot
+be met by placement alone.
 
-The link pins (``req_*``, ``wake_*``, ``evt_*``) are on M4 in the 21 um strip
-of the west edge below the bank 0 macro. The clock, reset, test and scan pins
-are on M5 on the south edge, which faces the clock channel in both rows. The
-slice routes on M1 to M5 and has its supply pins on M5.
+The link pins (``req_*``, ``wake_*``, ``evt_*``) are on the west edge below
+the bank 0 waiter SRAM. The clock, reset, test and scan pins are on the south
+edge, which faces the clock channel in both rows. The slice routes signals on
+M2 to M5 and has its supply pins on M5.
 
 Top outline
 ~~~~~~~~~~~
@@ -238,7 +242,7 @@ Edge                      Pins    Layer     Length   Tracks
 top west (4 x 75)         300     M6        222 um   3,470 at 0.064 um
 top south                 184     M5        481 um   10,020 at 0.048 um
 top south, AXI only       106     M5        25 um    520 at 0.048 um
-slice west strip          69      M4        21 um    437 at 0.048 um
+slice west, below SRAM    69      M4        61 um    1,270 at 0.048 um
 slice south               12      M5        105 um   2,187 at 0.048 um
 ========================= ======= ========= ======== ==================
 
@@ -260,7 +264,7 @@ Edge Station                                      Place
 ==== ============================================ =====================
 1    skid buffer                                  port block
 2    link register                                port block
-3    slice input register                         slice west strip
+3    slice input register                         slice west edge 
 4    state SRAM read, queue bypassed              bank
 5    read data register                           bank
 6    state write and slice wake register          bank

@@ -214,32 +214,35 @@ package plu_tb_pkg;
       end
     endfunction
 
-    // returns the record id of an acquire, -1 otherwise; parked marks release pixels known to be
-    // parked, not owned, at the bank
+    // returns the record id of an acquire or -1, and parked marks release pixels known to be parked at the bank
     function int accept(int core, request_t req, int parked = 0);
       int o;
       int id;
       int mask;
+      int x;
+      int y;
       bit nonowner;
       accepted++;
       if (req.op != OP_ACQUIRE && req.op != OP_RELEASE) begin
         illegal_ops++;
         return -1;
       end
-      if (outside_region(req.quad_x, req.quad_y, origin_x, origin_y))
-        region_misses++;
-      o = owner_of(core, req.tag);
+      x = int'(req.quad_x);
+      y = int'(req.quad_y);
       mask = int'(req.mask);
+      if (outside_region(x, y, origin_x, origin_y))
+        region_misses++;
+      o = owner_of(core, int'(req.tag));
 
       if (req.op == OP_ACQUIRE) begin
         acquire_record r = new;
         id = records.size();
         r.id = id;
         r.core = core;
-        r.tag = req.tag;
-        r.warp = req.warp;
-        r.quad_x = req.quad_x;
-        r.quad_y = req.quad_y;
+        r.tag = int'(req.tag);
+        r.warp = int'(req.warp);
+        r.quad_x = x;
+        r.quad_y = y;
         r.mask = mask;
         r.pending = mask;
         r.accept_cycle = cycle;
@@ -252,7 +255,7 @@ package plu_tb_pkg;
         outstanding[core]++;
         for (int i = 0; i < 4; i++)
           if (mask[i])
-            waiting[pixel_key(req.quad_x, req.quad_y, i)].push_back(id);
+            waiting[pixel_key(x, y, i)].push_back(id);
         return id;
       end
 
@@ -262,11 +265,11 @@ package plu_tb_pkg;
         acquire_record earlier;
         if (!mask[i])
           continue;
-        key = pixel_key(req.quad_x, req.quad_y, i);
+        key = pixel_key(x, y, i);
         earlier = null;
         foreach (open_records[o][j]) begin
           acquire_record r = records[open_records[o][j]];
-          if (same_quad(r.quad_x, r.quad_y, req.quad_x, req.quad_y) && r.pending[i])
+          if (same_quad(r.quad_x, r.quad_y, x, y) && r.pending[i])
             earlier = r;
         end
         if (parked[i])
@@ -275,7 +278,7 @@ package plu_tb_pkg;
           // same port, same quad: the acquire reaches the bank first and is expected to take the pixel
           earlier.deferred |= 1 << i;
         else if (held[key] && owner[key] == o)
-          drop_pixel(o, req.quad_x, req.quad_y, i);
+          drop_pixel(o, x, y, i);
         else
           nonowner = 1;
       end
@@ -289,7 +292,7 @@ package plu_tb_pkg;
       int o;
       int mask;
       acquire_record r;
-      o = owner_of(core, w.tag);
+      o = owner_of(core, int'(w.tag));
       mask = int'(w.mask);
       if (mask == 0) begin
         miss($sformatf("core %0d wake with empty mask (warp %0d tag %0d)", core, w.warp, w.tag));

@@ -2,9 +2,6 @@ module yuma_plu_tb;
   import plu_pkg::*;
   import plu_tb_pkg::*;
 
-  timeunit 1ns;
-  timeprecision 1ps;
-
   localparam int MAX_MISSES = 20;
   localparam int NO_CYCLE = -1000000;
 
@@ -105,7 +102,7 @@ module yuma_plu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns * 1ns / 2.0);
       clk = ~clk;
     end
   end
@@ -224,7 +221,7 @@ module yuma_plu_tb;
     $finish;
   endfunction
 
-  // reset chains advance at every clk edge; a low pin clears the synchronizer at once
+  // reset chains advance at every clk edge, and a low pin clears the synchronizer at once
   function automatic void apply_pins();
     if (!rst_n_pin)
       main_chain[1:0] = 2'b00;
@@ -252,6 +249,7 @@ module yuma_plu_tb;
 
   function automatic void drive_cores();
     logic [63:0] junk;
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       if (!presenting[c]) begin
         if (release_items[c].size() > 0 && release_items[c][0].not_before <= cycle) begin
@@ -431,6 +429,7 @@ module yuma_plu_tb;
       ports_open = 1;
     end
 
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       bit accepted;
       accepted = req_valid[c] && req_ready[c];
@@ -485,6 +484,7 @@ module yuma_plu_tb;
       accepted_last[c] = accepted;
     end
 
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       wake_event_t e;
       if (cycle < 3)
@@ -514,9 +514,11 @@ module yuma_plu_tb;
 
   // drop what the cores planned when a main reset loses every lock
   function automatic void forget_cores();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       queue_items[c].delete();
       release_items[c].delete();
+      /*verilator unroll_disable*/
       for (int t = 0; t < 1024; t++) begin
         tag_record[c][t] = -1;
         tag_queued[c][t] = 0;
@@ -531,6 +533,7 @@ module yuma_plu_tb;
     traffic = new(seed);
     filler = new(seed + 7);
     model = new();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       presenting[c] = 0;
       obey_rule[c] = 1;
@@ -557,7 +560,7 @@ module yuma_plu_tb;
         main_chain[1:0] = 2'b00;
       if (!axi_rst_n)
         axi_chain[1:0] = 2'b00;
-      #(period_ns / 8.0);
+      #(period_ns * 1ns / 8.0);
 
       rst_n = rst_n_pin;
       axi_rst_n = axi_rst_n_pin;
@@ -602,7 +605,11 @@ module yuma_plu_tb;
     end
   end
 
+  // Loops in the tasks below stay rolled, because unrolled copies of the inlined
+  // waits made the simulator's build of this bench take several minutes.
+
   task automatic step(int n = 1);
+    /*verilator unroll_disable*/
     repeat (n) @(sampled);
   endtask
 
@@ -616,6 +623,7 @@ module yuma_plu_tb;
   endtask
 
   function automatic bit cores_idle();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       if (presenting[c] || queue_items[c].size() > 0 || release_items[c].size() > 0)
         return 0;
@@ -625,6 +633,7 @@ module yuma_plu_tb;
   task automatic wait_sent(int limit = 3000);
     int start;
     start = cycle;
+    /*verilator unroll_disable*/
     while (!cores_idle()) begin
       if (cycle - start > limit) begin
         miss($sformatf("requests not taken within %0d cycles", limit));
@@ -638,6 +647,7 @@ module yuma_plu_tb;
   task automatic wait_quiet(int limit = 3000);
     int start;
     start = cycle;
+    /*verilator unroll_disable*/
     while (!cores_idle() || model.open_count() > 0) begin
       if (cycle - start > limit) begin
         model.check_drained($sformatf("not drained after %0d cycles", limit));
@@ -675,6 +685,7 @@ module yuma_plu_tb;
     count_before = accepts[core];
     start = cycle;
     send(core, op, quad_x, quad_y, mask, warp, tag, 0, parked);
+    /*verilator unroll_disable*/
     while (accepts[core] == count_before) begin
       if (cycle - start > 500) begin
         miss($sformatf("core %0d request not taken", core));
@@ -699,6 +710,7 @@ module yuma_plu_tb;
     int start;
     start = cycle;
     wake_cycle = find_wake(core, tag, after_cycle, mask);
+    /*verilator unroll_disable*/
     while (wake_cycle == NO_CYCLE) begin
       if (cycle - start > limit) begin
         miss($sformatf("no wake for core %0d tag %0d within %0d cycles", core, tag, limit));
@@ -737,6 +749,7 @@ module yuma_plu_tb;
   task automatic wait_write(int done, logic [11:0] addr, int limit = 400);
     int start;
     start = cycle;
+    /*verilator unroll_disable*/
     while (writes_done == done) begin
       if (cycle - start > limit) begin
         miss($sformatf("AXI write to %h got no response", addr));
@@ -752,6 +765,7 @@ module yuma_plu_tb;
     int start;
     start = cycle;
     data = '0;
+    /*verilator unroll_disable*/
     while (reads_done == done) begin
       if (cycle - start > limit) begin
         miss($sformatf("AXI read of %h got no response", addr));
@@ -811,6 +825,7 @@ module yuma_plu_tb;
     int start;
     int wait_cycles;
     start = cycle;
+    /*verilator unroll_disable*/
     while (!ports_open) begin
       if (cycle - start > 700) begin
         miss("request ports never opened after reset");
@@ -842,6 +857,7 @@ module yuma_plu_tb;
 
   // random traffic
   function automatic int free_tag(int core, int first, int count);
+    /*verilator unroll_disable*/
     for (int i = 0; i < count; i++) begin
       int t;
       t = first + (next_tag[core] + i) % count;
@@ -890,7 +906,9 @@ module yuma_plu_tb;
   endfunction
 
   task automatic random_traffic(int cycles, int issue_percent, int hot_size, int spread_percent, int odd_percent);
+    /*verilator unroll_disable*/
     repeat (cycles) begin
+      /*verilator unroll_disable*/
       for (int c = 0; c < NUM_CORES; c++)
         if (queue_items[c].size() == 0 && traffic.chance(issue_percent))
           random_request(c, hot_size, spread_percent, odd_percent);
@@ -899,6 +917,7 @@ module yuma_plu_tb;
   endtask
 
   function automatic void set_auto_release(bit on);
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       auto_release[c] = on;
   endfunction
@@ -906,6 +925,7 @@ module yuma_plu_tb;
   function automatic void clear_stream_figures();
     first_accept_cycle = NO_CYCLE;
     last_any_accept_cycle = NO_CYCLE;
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       accepts[c] = 0;
       valid_cycles[c] = 0;
@@ -917,6 +937,7 @@ module yuma_plu_tb;
   function automatic int total_accepts();
     int n;
     n = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       n += accepts[c];
     return n;
@@ -933,6 +954,7 @@ module yuma_plu_tb;
   task automatic run_workload();
     int window;
     start_unit();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       for (int q = 0; q < 256; q++) begin
         send(c, OP_ACQUIRE, 16 * c + q % 16, q / 16, 15, q, q);
@@ -960,6 +982,7 @@ module yuma_plu_tb;
     worst_grant = 0;
     worst_wake = 0;
 
+    /*verilator unroll_disable*/
     for (int b = 0; b < NUM_BANKS; b++)
       for (int c = 0; c < NUM_CORES; c++) begin
         int address;
@@ -974,6 +997,7 @@ module yuma_plu_tb;
         step(2);
       end
 
+    /*verilator unroll_disable*/
     for (int b = 0; b < NUM_BANKS; b++) begin
       int owner;
       int waiter;
@@ -1011,11 +1035,13 @@ module yuma_plu_tb;
       waiter_tag = '{701, 702, 703, 704};
       send_one(0, OP_ACQUIRE, x, y, 15, 7, 700, accepted);
       wait_granted(0, 700);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
         send_one(waiter_core[i], OP_ACQUIRE, x, y, 1 << i, 40 + i, waiter_tag[i], accepted);
         step(12);
       end
       send_one(0, OP_RELEASE, x, y, 15, 0, 700, release_cycle);
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
         wait_wake(waiter_core[i], waiter_tag[i], release_cycle, waiter_cycle[i], 1 << i);
         if (waiter_cycle[i] - release_cycle != 10 + i)
@@ -1024,6 +1050,7 @@ module yuma_plu_tb;
       end
       if (waiter_cycle[0] - release_cycle > worst_wake)
         worst_wake = waiter_cycle[0] - release_cycle;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++)
         send(waiter_core[i], OP_RELEASE, x, y, 1 << i, 0, waiter_tag[i]);
     end
@@ -1090,6 +1117,7 @@ module yuma_plu_tb;
       wait_sent();
       acquire_index = '{0, 2, 3};
       acquire_tag = '{1, 2, 3};
+      /*verilator unroll_disable*/
       for (int i = 0; i < 3; i++) begin
         wait_wake(0, acquire_tag[i], chain_start, woken);
         $display("same-quad chain: operation %0d granted %0d cycles after it was taken", acquire_index[i],
@@ -1100,7 +1128,7 @@ module yuma_plu_tb;
       wait_quiet();
     end
 
-    // R1: release hands pixel 0 to a waiter, then acquire and release of the quad from the same port
+    // a release hands pixel 0 to a waiter, then an acquire and a release of the quad from the same port
     for (int variant = 0; variant < 3; variant++) begin
       int x;
       int y;
@@ -1120,18 +1148,18 @@ module yuma_plu_tb;
       release_cycle = last_accept_cycle[0] - 2;
       wait_wake(1, 11, release_cycle, woken, 1);
       if (woken - release_cycle != 10)
-        miss($sformatf("R1 variant %0d: waiter woken %0d cycles after the release, expected 10", variant, woken - release_cycle));
+        miss($sformatf("handover variant %0d: waiter woken %0d cycles after the release, expected 10", variant, woken - release_cycle));
       step(6);
       send_one(1, OP_RELEASE, x, y, 1, 0, 11, accepted);
       wait_wake(0, 12, accepted, woken, 1);
       if (woken - accepted != 10)
-        miss($sformatf("R1 variant %0d: second waiter woken %0d cycles after the release, expected 10", variant, woken - accepted));
+        miss($sformatf("handover variant %0d: second waiter woken %0d cycles after the release, expected 10", variant, woken - accepted));
       wait_granted(0, 12);
       send(0, OP_RELEASE, x, y, tail_mask, 0, 12);
       wait_quiet();
     end
 
-    // R6: a release waking k waiters, followed on the same port by an acquire of the same quad
+    // a release waking k waiters, followed on the same port by an acquire of the same quad
     for (int k = 0; k <= 4; k++) begin
       int x;
       int y;
@@ -1143,6 +1171,7 @@ module yuma_plu_tb;
       waiter_core = '{1, 2, 3, 0};
       send_one(0, OP_ACQUIRE, x, y, 15, 20, 20, accepted);
       wait_granted(0, 20);
+      /*verilator unroll_disable*/
       for (int i = 0; i < k; i++) begin
         send_one(waiter_core[i], OP_ACQUIRE, x, y, 1 << i, 30 + i, 30 + i, accepted);
         step(12);
@@ -1154,15 +1183,17 @@ module yuma_plu_tb;
       send(0, OP_ACQUIRE, x, y, follower_mask, 41, follower_tag);
       wait_sent();
       release_cycle = last_accept_cycle[0] - 1;
+      /*verilator unroll_disable*/
       for (int i = 0; i < k; i++) begin
         wait_wake(waiter_core[i], 30 + i, release_cycle, woken, 1 << i);
         if (woken - release_cycle != 10 + i)
-          miss($sformatf("R6 k=%0d: waiter of pixel %0d woken after %0d cycles, expected %0d", k, i, woken - release_cycle, 10 + i));
+          miss($sformatf("follower k=%0d: waiter of pixel %0d woken after %0d cycles, expected %0d", k, i, woken - release_cycle, 10 + i));
       end
       wait_wake(0, follower_tag, release_cycle + 1, woken, 8);
-      $display("R6 k=%0d: same-quad follower granted %0d cycles after it was taken", k, woken - release_cycle - 1);
+      $display("follower k=%0d: same-quad follower granted %0d cycles after it was taken", k, woken - release_cycle - 1);
       if (woken - (release_cycle + 1) > 9 + 2 * k || woken - (release_cycle + 1) < 8)
-        miss($sformatf("R6 k=%0d: follower granted after %0d cycles, expected 8 to %0d", k, woken - release_cycle - 1, 9 + 2 * k));
+        miss($sformatf("follower k=%0d: follower granted after %0d cycles, expected 8 to %0d", k, woken - release_cycle - 1, 9 + 2 * k));
+      /*verilator unroll_disable*/
       for (int i = 0; i < k; i++)
         send(waiter_core[i], OP_RELEASE, x, y, 1 << i, 0, 30 + i);
       if (k < 4)
@@ -1170,7 +1201,7 @@ module yuma_plu_tb;
       wait_quiet();
     end
 
-    // R6: an acquire parking k pixels, followed on the same port by an acquire of the same quad
+    // an acquire parking k pixels, followed on the same port by an acquire of the same quad
     for (int k = 0; k <= 4; k++) begin
       int x;
       int y;
@@ -1193,12 +1224,12 @@ module yuma_plu_tb;
       if (taken != 0) begin
         wait_wake(1, 51, accepted, woken, taken);
         if (woken - accepted != 8)
-          miss($sformatf("R6 parking k=%0d: acquire granted after %0d cycles, expected 8", k, woken - accepted));
+          miss($sformatf("parking follower k=%0d: acquire granted after %0d cycles, expected 8", k, woken - accepted));
       end
       wait_wake(1, follower_tag, k > 0 ? accepted + 1 : woken, woken, follower_mask);
-      $display("R6 parking k=%0d: same-quad follower granted %0d cycles after it was taken", k, woken - accepted - 1);
+      $display("parking follower k=%0d: same-quad follower granted %0d cycles after it was taken", k, woken - accepted - 1);
       if (woken - (accepted + 1) > 9 + 2 * k || woken - (accepted + 1) < 8)
-        miss($sformatf("R6 parking k=%0d: follower granted after %0d cycles, expected 8 to %0d", k, woken - accepted - 1, 9 + 2 * k));
+        miss($sformatf("parking follower k=%0d: follower granted after %0d cycles, expected 8 to %0d", k, woken - accepted - 1, 9 + 2 * k));
       if (k > 0)
         send(1, OP_RELEASE, x, y, (1 << k) - 1, 0, 50);
       wait_granted(1, 51);
@@ -1209,11 +1240,13 @@ module yuma_plu_tb;
     // different ports on one quad in the same and in neighbouring cycles: any serial order
     set_auto_release(1);
     hold_max = 3;
+    /*verilator unroll_disable*/
     for (int round = 0; round < 24; round++) begin
       int x;
       int y;
       x = quad_x_of(round % 16, 77 + round);
       y = quad_y_of(round % 16, 77 + round);
+      /*verilator unroll_disable*/
       for (int c = 0; c < NUM_CORES; c++)
         send(c, OP_ACQUIRE, x, y, 1 + traffic.below(15), 60 + c, 60 + c, traffic.below(3));
       wait_quiet();
@@ -1228,6 +1261,7 @@ module yuma_plu_tb;
     int offered;
     int window;
     start_unit();
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++)
       for (int i = 0; i < 16; i++)
         for (int c = 0; c < NUM_CORES; c++) begin
@@ -1240,6 +1274,7 @@ module yuma_plu_tb;
     wait_sent(4000);
     stalled = 0;
     offered = 0;
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       stalled += stall_cycles[c];
       offered += valid_cycles[c];
@@ -1266,6 +1301,7 @@ module yuma_plu_tb;
     done = reads_done;
     expected = origin_word();
     read_ops.push_back(axi_op(ADDR_ORIGIN, 0, 0, 0, 0, 0));
+    /*verilator unroll_disable*/
     while (!read_address_done || !read_busy)
       step();
     rst_n_pin = 0;
@@ -1279,6 +1315,7 @@ module yuma_plu_tb;
     // requests presented through the reset, AXI held off while the main domain is in reset
     done = writes_done;
     write_ops.push_back(axi_op(ADDR_ORIGIN, 32'h0003_0009));
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       if (!presenting[c])
         send(c, OP_ACQUIRE, 20 + c, 30, 15, 9, 9);
@@ -1292,6 +1329,7 @@ module yuma_plu_tb;
     model.origin_x = 9;
     model.origin_y = 3;
     wait_ports_open();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       if (last_accept_cycle[c] != ready_rise_cycle)
         miss($sformatf("core %0d request not taken in the first cycle of ready", c));
@@ -1318,6 +1356,7 @@ module yuma_plu_tb;
     // a read in flight is dropped, then a read from the first AXI edge after the pin rose, once at each phase
     for (int round = 0; round < 2; round++) begin
       read_ops.push_back(axi_op(ADDR_PARAMS, 0, 0, 0, 0, 40));
+      /*verilator unroll_disable*/
       while (!read_address_done || !read_busy)
         random_traffic(1, 70, 6, 20, 12);
       done = reads_done;
@@ -1330,10 +1369,12 @@ module yuma_plu_tb;
         miss("AXI read answered across the AXI reset");
 
       read_ops.push_back(axi_op(ADDR_ORIGIN));
+      /*verilator unroll_disable*/
       while (!read_address_done || read_op.addr != ADDR_ORIGIN)
         random_traffic(1, 70, 6, 20, 12);
       // the release takes effect at the edge closing the fourth cycle after the pin rose
       first_edge = axi_rise_cycle + 5;
+      /*verilator unroll_disable*/
       while (!axi_edge_at(first_edge))
         first_edge++;
       $display("AXI read taken in cycle %0d, %0d cycles after axi_rst_n rose", read_address_cycle,
@@ -1364,6 +1405,7 @@ module yuma_plu_tb;
     int done;
     start_unit();
 
+    /*verilator unroll_disable*/
     for (int pattern = 0; pattern < 4; pattern++) begin
       step(3);
       case (pattern)
@@ -1391,6 +1433,7 @@ module yuma_plu_tb;
     // stuck low through an AXI reset: the toggle keeps alternating
     axi_rst_n_pin = 0;
     step(3);
+    /*verilator unroll_disable*/
     repeat (17) phase_override.push_back(0);
     step(17);
     axi_rst_n_pin = 1;
@@ -1402,6 +1445,7 @@ module yuma_plu_tb;
     // a late high cycle inside an AXI reset moves the AXI edges by one clk cycle
     axi_rst_n_pin = 0;
     step(4);
+    /*verilator unroll_disable*/
     while (axi_edge_now)
       step();
     phase_override.push_back(0);
@@ -1422,6 +1466,7 @@ module yuma_plu_tb;
     axi_expect(ADDR_ILLEGAL_OPS, 2, "illegal ops before the main reset");
     done = reads_done;
     read_ops.push_back(axi_op(ADDR_ILLEGAL_OPS, 0, 0, 0, 0, 6));
+    /*verilator unroll_disable*/
     while (!read_address_done || !read_busy)
       step();
     rst_n_pin = 0;
@@ -1487,6 +1532,7 @@ module yuma_plu_tb;
     for (int c = 0; c < NUM_CORES; c++)
       send(c, (c % 2) != 0 ? 2'b11 : 2'b00, 100 * c, 3, 15, c, c);
     wait_sent();
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       if (last_accept_cycle[c] != last_accept_cycle[0])
         miss("illegal ops not taken in one cycle");
@@ -1519,6 +1565,7 @@ module yuma_plu_tb;
       int ys [6];
       xs = '{2019, 2020, 35, 36, 2047, 0};
       ys = '{2040, 2039, 35, 36, 2047, 100};
+      /*verilator unroll_disable*/
       for (int i = 0; i < 6; i++)
         for (int j = 0; j < 6; j++) begin
           send((i + j) % 4, OP_ACQUIRE, xs[i], ys[j], 1 << (j % 4), i, 100 + 6 * i + j);
@@ -1564,6 +1611,7 @@ module yuma_plu_tb;
       send_one(0, OP_ACQUIRE, x, y, 15, 1, 1, accepted);
       wait_granted(0, 1);
       obey_rule[1] = 0;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 64; i++)
         send(1, OP_ACQUIRE, x, y, 15, i, 100 + i);
       wait_sent();
@@ -1641,6 +1689,7 @@ module yuma_plu_tb;
     int accepted;
     int woken;
     start_unit();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 60; i++)
       for (int c = 0; c < 3; c++) begin
         int address;
@@ -1652,6 +1701,7 @@ module yuma_plu_tb;
       end
     step(30);
     worst = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       int address;
       address = 192 + i;
@@ -1670,6 +1720,7 @@ module yuma_plu_tb;
     // all four ports flood the slice: rotation shares the link evenly
     wait_quiet();
     clear_stream_figures();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 40; i++)
       for (int c = 0; c < NUM_CORES; c++) begin
         int address;
@@ -1680,8 +1731,10 @@ module yuma_plu_tb;
         send(c, OP_RELEASE, quad_x_of(b, address), quad_y_of(b, address), 15, 0, 200 + i);
       end
     step(100);
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       $display("arbitration: port %0d took %0d requests, longest ready-low run %0d", c, accepts[c], ready_low_longest[c]);
+    /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       if (accepts[c] * 5 < total_accepts())
         miss($sformatf("port %0d took %0d of %0d requests under rotation", c, accepts[c], total_accepts()));
@@ -1695,14 +1748,17 @@ module yuma_plu_tb;
     int y [8];
     start_unit();
     set_origin(100, 200);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       x[i] = 100 + 7 * i;
       y[i] = 200 + 5 * i;
       send(0, OP_ACQUIRE, x[i], y[i], 15, i, i);
     end
     wait_sent();
+    /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++)
       wait_granted(0, i);
+    /*verilator unroll_disable*/
     for (int c = 1; c < NUM_CORES; c++)
       for (int i = 0; i < 8; i++)
         // the same quads, some of them through coordinates 64 quads away
@@ -1714,12 +1770,14 @@ module yuma_plu_tb;
     step(4);
     set_auto_release(1);
     hold_max = 4;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       send(0, OP_RELEASE, x[i], y[i], 15, 0, i);
     wait_sent();
     step(20);
     set_origin(x[4] - 10, y[4] - 60);
     step(4);
+    /*verilator unroll_disable*/
     for (int i = 4; i < 8; i++)
       send(0, OP_RELEASE, x[i], y[i], 15, 0, i);
     wait_quiet();

@@ -18,7 +18,50 @@ trees, routing, GDS and the whole sign-off run are still to come.
 Targets and results
 -------------------
 
-FIGURES
+Figures come from the bench at commit fde1081 and from the trial placement run
+p3 (commit 8438a60, `runs/p3_trial_placement.rst`); placement timing uses
+wires estimated from placement and ideal clocks. Since p3 the slice has grown
+by 557 synthesized cells (a larger wake buffer) and has not been placed again.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps setup uncertainty | placed worst slack: slice +65.4 ps, top +76.7 ps | run p3 |
+| Hold at FF, 8 ps uncertainty | 0 ps slack | not measured (no clock tree yet) | open |
+| AXI clock, scan shift | 2.5 ns, 10 ns | constrained in both modes; early sign-off passes | CI |
+| Clock insertion and skew | 595 ps (715 ps via the divider), 100 ps | not measured (no clock tree yet) | open |
+| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency` |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency` |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random` |
+| Cells | about 174,000 as placed | 173,687 (slice 18,991, top 21,759) | run p3 |
+| Slice starting utilization | 54% | 53.9% | run p3 |
+| Top outline | about 2:1, channels at most 12 um | 470.0 x 222.5 um (2.11:1), channels 10.05 um | run p3 |
+| SLVT share | at most 25% | slice 6.3%, top 4.8% placed | run p3 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | not measured | open |
+| Sign-off | SIGNOFF PASS at both levels | not run (no routed layout) | open |
+
+Status
+------
+
+Closed: the specification, the reference and Murphi models, the full-size RTL
+of both levels, the testbench with all twelve runs passing on the RTL,
+constraints for both modes, synthesis, and placement of both levels within
+the placement target (worst slack no worse than -62 ps) with scan flops and
+the clock gate in.
+
+Open, each with its figure where one exists:
+
+- Mutants: on the slice 14 of 30 caught (47%, against 85%); the survivors
+  are in the free map, the queue's order logic and the slice wake buffer,
+  and need targeted tests. Listed in `signoff/pending`.
+- CI time: the testbench takes about five minutes to compile in the simulator,
+  so CI runs longer than the 20 minutes aimed at.
+- Clock trees, routing, GDS, extraction, flat timing, hold, IR drop, DRC, LVS
+  and the whole sign-off run have not been run.
+- The top's placed slack moves by up to 17 ps between repeated runs with the
+  same inputs and thread count.
+- Scan chains are stitched by location but not yet simulated; the four-state
+  simulation after reset, the bus plan and the per-slice budget derivation
+  are still to be written.
 
 Documents
 ---------
@@ -28,6 +71,7 @@ Documents
 | doc/interface.rst | ports, encodings, hash, lock semantics, ordering, resets, registers |
 | doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
+| doc/integration.rst | connections, clocks, resets and test for the cluster |
 | runs/runs.rst | table of layout and synthesis runs, with a record of each that decided something |
 | tools/README.rst | the tools, their versions and which step each runs |
 
