@@ -84,12 +84,21 @@ check-floorplan-bad: check-floorplan
 
 # sign-off runs while working
 # Each run gets its own folder, since a run empties the one it writes.
-.PHONY: function-% early-plu_slice early-yuma_plu lock
+.PHONY: function-plu_slice function-yuma_plu early-plu_slice early-yuma_plu lock
 lock:
 	$(SIGNOFF) lock
 
-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/$*
+# The top's mutants take about 45 minutes, most of it in proofs over the whole
+# unit, so CI draws mutants at the slice level and the top's run separately.
+function-plu_slice:
+	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/plu_slice
+
+function-yuma_plu:
+	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-function/yuma_plu
+
+.PHONY: mutants-yuma_plu
+mutants-yuma_plu:
+	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants/yuma_plu
 
 early-plu_slice: $(SLICE_PLACE)/4_place.def
 	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/plu_slice
