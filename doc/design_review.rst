@@ -100,7 +100,9 @@ the bank pipeline model and the message model, are run by ``make model``.
      - minor
      - The synchronizers use ``DFFASRHQNx1``, stay off the chains and pass
        the pin reset through in test mode.
-     - scan shift simulation through every chain
+     - the placed-design check, which finds every flop but the
+       synchronizers a scan flop. The scan shift simulation through every
+       chain is not written yet.
    * - m4
      - Credits came back only when an entry left the queue, so 16 requests
        that bypassed an empty queue used up the counter. No port told the top
@@ -138,7 +140,8 @@ the bank pipeline model and the message model, are run by ``make model``.
      - serious
      - Two ordinary flops follow each synchronizer, and every synchronous
        reset and the divider's phase load use the second of them.
-     - sign-off crossings check on the netlist, ``test=axi_reset``
+     - ``test=axi_reset``. The sign-off crossings check needs the final
+       netlist and has not been run yet.
    * - S3
      - Ports were served in a fixed order at a full link buffer. Three ports
        that keep one slice's link buffer full leave no place for core 3,

@@ -76,3 +76,14 @@ overflow and DRC are not measured before those stages.
      - not run
      - 21,759 cells, 89,313 um2 (85%)
      - `Trial placement of both levels <p3_trial_placement.rst>`_
+   * - c1
+     - fde1081
+     - both
+     - CI: bench and mutants
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - `Function checks and CI time <c1_ci_time.rst>`_

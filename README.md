@@ -50,11 +50,15 @@ the clock gate in.
 
 Open, each with its figure where one exists:
 
-- Mutants: on the slice 14 of 30 caught (47%, against 85%); the survivors
-  are in the free map, the queue's order logic and the slice wake buffer,
-  and need targeted tests. Listed in `signoff/pending`.
-- CI time: the testbench takes about five minutes to compile in the simulator,
-  so CI runs longer than the 20 minutes aimed at.
+- Mutants: the slice's draw catches 14 of 30 (47%, bar 85%) and the top's
+  18 of 30 (60%), control 15 of 20 (75%). The survivors lie mostly in the
+  banks' free map and allocation tree, the queue's order logic and the slice
+  wake buffer, and need targeted tests. Both are listed in `signoff/pending`.
+  The top's run takes about 45 minutes, so CI draws mutants at the slice level
+  only and `make mutants-yuma_plu` runs the top's.
+- Coverage is not run yet.
+- CI on a clean checkout of commit 0130f01 took 9.5 minutes and ended
+  SIGNOFF PARTIAL with the slice's mutants open (run c1 in `runs/`).
 - Clock trees, routing, GDS, extraction, flat timing, hold, IR drop, DRC, LVS
   and the whole sign-off run have not been run.
 - The top's placed slack moves by up to 17 ps between repeated runs with the
@@ -84,10 +88,11 @@ and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, mutants), the slice through global placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases |
+| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases |
 | `make` | synthesis, floorplan, placement and pictures of both levels |
 | `make model` | the two Murphi models, outside CI |
-| `make function-yuma_plu` | the testbench and mutants of the top |
+| `make function-yuma_plu` | lock, design and testbench checks of the top |
+| `make mutants-yuma_plu` | the top's mutants, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of one of its inputs changes.
