@@ -103,7 +103,7 @@ var
   serial: array[quad_t] of serial_word_t;
   fragments: array[core_t] of array[tag_t] of fragment_t;
 
--- helpers
+-- common procedures
 
 function mask_of(value: 0..(1 << PIXELS) - 1): mask_t;
 var mask: mask_t;

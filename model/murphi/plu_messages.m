@@ -82,7 +82,7 @@ var
   wakes: wakes_t;
   pool_short: boolean;
 
--- helpers
+-- common procedures
 
 function mask_of(value: 0..(1 << PIXELS) - 1): mask_t;
 var mask: mask_t;
