@@ -87,3 +87,25 @@ overflow and DRC are not measured before those stages.
      - not run
      -
      - `Function checks and CI time <c1_ci_time.rst>`_
+   * - p4
+     - 34091ff
+     - plu_slice
+     - placement
+     - +61.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,150 cells, 6,247 um2 (57%)
+     - `Placement after the wake buffer change <p4_placement.rst>`_
+   * - p4
+     - 34091ff
+     - yuma_plu
+     - placement
+     - +74.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,817 cells, 90,767 um2 (85%)
+     - `Placement after the wake buffer change <p4_placement.rst>`_

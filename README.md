@@ -18,24 +18,23 @@ trees, routing, GDS and the whole sign-off run are still to come.
 Targets and results
 -------------------
 
-Figures come from the bench at commit fde1081 and from the trial placement run
-p3 (commit 8438a60, `runs/p3_trial_placement.rst`); placement timing uses
-wires estimated from placement and ideal clocks. Since p3 the slice has grown
-by 557 synthesized cells (a larger wake buffer) and has not been placed again.
+Bench figures come from the CI run on a clean checkout of commit 0130f01 (run c1), and layout figures
+from placement run p4 (commit 34091ff, with the same RTL; `runs/p4_placement.rst`). Placement
+timing uses wires estimated from placement and ideal clocks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps setup uncertainty | placed worst slack: slice +65.4 ps, top +76.7 ps | run p3 |
+| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps setup uncertainty | placed worst slack: slice +61.8 ps, top +74.7 ps | run p4 |
 | Hold at FF, 8 ps uncertainty | 0 ps slack | not measured (no clock tree yet) | open |
 | AXI clock, scan shift | 2.5 ns, 10 ns | constrained in both modes; early sign-off passes | CI |
 | Clock insertion and skew | 595 ps (715 ps via the divider), 100 ps | not measured (no clock tree yet) | open |
 | Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency` |
 | Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency` |
 | Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random` |
-| Cells | about 174,000 as placed | 173,687 (slice 18,991, top 21,759) | run p3 |
-| Slice starting utilization | 54% | 53.9% | run p3 |
-| Top outline | about 2:1, channels at most 12 um | 470.0 x 222.5 um (2.11:1), channels 10.05 um | run p3 |
-| SLVT share | at most 25% | slice 6.3%, top 4.8% placed | run p3 |
+| Cells | about 174,000 as placed | 175,017 (slice 19,150, top 21,817) | run p4 |
+| Slice starting utilization | 54% | 53.8% | run p4 |
+| Top outline | about 2:1, channels at most 12 um | 468.3 x 226.8 um (2.06:1), channels 10.03 um | run p4 |
+| SLVT share | at most 25% | slice 5.2%, top 4.4% placed | run p4 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not measured | open |
 | Sign-off | SIGNOFF PASS at both levels | not run (no routed layout) | open |
 
