@@ -24,6 +24,25 @@ $(BUILD)/stamps/%.sum: % FORCE
 include tools/tools.mk
 include model/model.mk
 
+# merged layouts
+# The DEF's cells are filled in from the kit's GDS. The SRAM models have no layout
+# in the kit, so they stay empty, as in the kit's own examples.
+KLAYOUT ?= klayout
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+MERGE_GDS = $(KLAYOUT) -b -r scripts/def2gds.py -rd tech=$(LAYOUT_TECH) -rd empty='^fakeram'
+
+$(SLICE_FINAL)/plu_slice.gds: scripts/def2gds.py $(SLICE_FINAL)/plu_slice.def
+	$(MERGE_GDS) -rd design=$(SLICE_FINAL)/plu_slice.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+		> $(SLICE_FINAL)/logs/gds.log 2>&1 || (tail $(SLICE_FINAL)/logs/gds.log; exit 1)
+
+$(TOP_FINAL)/yuma_plu.gds: scripts/def2gds.py $(TOP_FINAL)/yuma_plu.def $(SLICE_FINAL)/plu_slice.gds
+	$(MERGE_GDS) -rd design=$(TOP_FINAL)/yuma_plu.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef" \
+		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
+		> $(TOP_FINAL)/logs/gds.log 2>&1 || (tail $(TOP_FINAL)/logs/gds.log; exit 1)
+
 # pictures of the placed levels
 OPENROAD ?= openroad
 # the top is drawn wide enough that single cells still show
@@ -74,6 +93,36 @@ check-floorplan-bad: check-floorplan
 		if [ "$$level" = plu_slice ]; then inputs="$(check_inputs_plu_slice)"; \
 		else inputs="$(check_inputs_yuma_plu)"; fi; \
 		output=$$($(CHECK_FLOORPLAN) $$level $$inputs --case $$case 2>&1); status=$$?; \
+		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
+			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
+		else \
+			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# targets that sign-off does not measure
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
+TARGET_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
+TARGET_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
+TARGET_SLICE_REPORT ?= $(BUILD)/signoff/plu_slice/report.json
+TARGET_TOP_REPORT ?= $(BUILD)/signoff/yuma_plu/report.json
+target_inputs = --slice-def $(TARGET_SLICE_DEF) --top-def $(TARGET_TOP_DEF) \
+	--slice-report $(TARGET_SLICE_REPORT) --top-report $(TARGET_TOP_REPORT)
+TARGET_CASES := $(sort $(wildcard tests/cases/targets/*.case))
+
+.PHONY: check-targets check-slvt check-targets-bad
+check-targets:
+	$(CHECK_TARGETS) $(target_inputs)
+
+check-slvt:
+	$(CHECK_TARGETS) $(target_inputs) --only slvt
+
+# passes only if the check finds a fault in every bad case
+check-targets-bad:
+	@failed=0; \
+	for case in $(TARGET_CASES); do \
+		output=$$($(CHECK_TARGETS) $(target_inputs) --case $$case 2>&1); status=$$?; \
 		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
 			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
 		else \

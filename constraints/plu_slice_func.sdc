@@ -2,9 +2,15 @@ create_clock -name clk -period 1250 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# functional mode: scan shift and test mode off
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# functional mode
+# The layout sets scan_paths_timed and leaves scan_en and test_mode free, so that the
+# chains' shift paths get hold repair along with the functional ones.
+if {![info exists scan_paths_timed]} {
+  # scan shift and test mode off
+  set_case_analysis 0 [get_ports scan_en]
+  # scan shift and test mode off
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 source constraints/environment.sdc
 
@@ -49,3 +55,7 @@ set_input_delay {*}$main -max 625 [get_ports scan_in*]
 set_input_delay {*}$main -min 0 [get_ports scan_in*]
 set_output_delay {*}$main -max 625 [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
+# The enables get no budget here, since the shift mode times them at 10 ns.
+if {[info exists scan_paths_timed]} {
+  set_input_delay {*}$main 0 [get_ports {scan_en test_mode}]
+}

@@ -3,8 +3,8 @@ design = "designs/plu_slice.json"
 
 [files]
 synth = "build/plu_slice/synth/plu_slice.v"
-def = "build/plu_slice/final.def"
-gds = "build/plu_slice/final.gds"
+def = "build/plu_slice/final/plu_slice.def"
+gds = "build/plu_slice/final/plu_slice.gds"
 
 [[mode]]
 name = "func"
@@ -70,3 +70,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after global placement, so the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level has the same test pins; the slice has no clock gate or synchronizer for test_mode to switch"

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/yuma_plu/synth/yuma_plu.v"
-def = "build/yuma_plu/final.def"
-gds = "build/yuma_plu/final.gds"
+def = "build/yuma_plu/final/yuma_plu.def"
+gds = "build/yuma_plu/final/yuma_plu.gds"
 
 [[mode]]
 name = "func"
@@ -52,7 +52,7 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 [[macro]]
 name = "plu_slice"
 lef = "build/plu_slice/abstract/plu_slice.lef"
-gds = "build/plu_slice/final.gds"
+gds = "build/plu_slice/final/plu_slice.gds"
 lib = { slow = "build/plu_slice/abstract/plu_slice_slow.lib", typical = "build/plu_slice/abstract/plu_slice_typical.lib", fast = "build/plu_slice/abstract/plu_slice_fast.lib" }
 
 [[inserted]]

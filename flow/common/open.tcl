@@ -1,8 +1,19 @@
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner too.
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 proc open_stage {name} {
@@ -107,12 +118,14 @@ proc swap_scan_flops {scan_enable} {
 # Flops are cut into chains of equal length by x. Each chain runs up the west
 # half of its strip and down the east half in rows of five microns, so it
 # starts and ends at the south edge where the scan pins are.
-proc stitch_scan_chains {chains} {
+# Flops of a gated clock (last_flops) go together at the end of the last chain,
+# so that the chains cross between clock trees only once.
+proc stitch_scan_chains {chains {last_flops {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $last_flops $inst] < 0} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
@@ -140,6 +153,12 @@ proc stitch_scan_chains {chains} {
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
 
+    if {$chain == [llength $chains] - 1} {
+      foreach inst [lsort -command compare_location $last_flops] {
+        lappend keyed [list $inst]
+      }
+    }
+
     set net [port_net $scan_in]
     foreach entry $keyed {
       set inst [lindex $entry 0]
@@ -154,6 +173,15 @@ proc stitch_scan_chains {chains} {
     puts "scan chain $scan_in to $scan_out: [llength $keyed] flops"
     incr chain
   }
+}
+
+proc compare_location {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  if {$y1 != $y2} {
+    return [expr {$y1 < $y2 ? 1 : -1}]
+  }
+  return [expr {$x1 - $x2}]
 }
 
 proc port_net {name} {

@@ -50,3 +50,20 @@ set max_routing_layer M5
 # sizes scan flops within RVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 set place_density 0.62
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_cluster_size 20
+
+# margins kept for the routed wires and the fast corner inside the top
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_iterations 64
+set routed_setup_margin 5
+set routed_hold_margin 8
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,7 +10,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -density $place_density
-stitch_scan_chains $scan_chains
+
+# AXI flops run on the divider's gated clock and close the last chain.
+set axi_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend axi_flops [$iterm getInst]
+      }
+    }
+  }
+}
+stitch_scan_chains $scan_chains $axi_flops
 
 # checks
 set slices {}

@@ -48,3 +48,28 @@ set max_wire_length 110
 # sizes scan flops within RVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 set place_density 0.55
+
+# clock trunk
+set clock_wire_layer M6
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set entry_offset 2.0
+# The chain's delay is measured, not derived: slice pins at about 300 ps and
+# the slices' own trees at about 200 ps against the port block's tree of 240 ps.
+set port_block_delay_buffer BUFx4_ASAP7_75t_R
+set port_block_delay_stages 6
+set port_block_delay_step 2.0
+set port_block_root_offset 16.0
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_cluster_size 20
+
+# margins kept for the routed wires and the fast corner
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_iterations 64
+set routed_setup_margin 5
+set routed_hold_margin 8
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
