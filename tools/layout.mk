@@ -1,6 +1,7 @@
 # layout stages: the router runs the scripts in flow/, one session a stage
 LAYPNR ?= laypnr
-LAYOUT_THREADS ?= 4
+# results repeat exactly only at one thread count, so it is fixed
+LAYOUT_THREADS := 8
 LAYPNR_RUN = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -no_init -exit
 
 SLICE_NETLIST ?= $(BUILD)/plu_slice/synth/plu_slice.v
@@ -47,22 +48,43 @@ $(SLICE_PLACE)/4_place.odb: $(call content,flow/plu_slice/place.tcl $(SLICE_SCRI
 	mkdir -p $(@D)/logs
 	$(SLICE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/4_place.log flow/plu_slice/place.tcl
 
-.PHONY: floorplan-plu_slice gpl-plu_slice place-plu_slice abstract-plu_slice
+# From the clock tree on, stages hold two corners, so hold is repaired fast.
+SLICE_ROUTE_ENV = $(SLICE_ENV) FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)"
+
+$(SLICE_PLACE)/5_cts.odb: $(call content,flow/plu_slice/cts.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/4_place.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ROUTE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/5_cts.log flow/plu_slice/cts.tcl
+
+$(SLICE_PLACE)/6_route.odb: $(call content,flow/plu_slice/route.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/5_cts.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ROUTE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/6_route.log flow/plu_slice/route.tcl
+
+# hand-off views: DEF, netlist, SPEF and SDC, then the merged GDS
+SLICE_FINAL := $(BUILD)/plu_slice/final
+$(SLICE_FINAL)/plu_slice.def: $(call content,flow/plu_slice/final.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/6_route.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ROUTE_ENV) FINAL_DIR=$(@D) $(LAYPNR_RUN) -log $(@D)/logs/final.log flow/plu_slice/final.tcl
+$(SLICE_FINAL)/plu_slice.v $(SLICE_FINAL)/plu_slice.spef: $(SLICE_FINAL)/plu_slice.def
+
+.PHONY: floorplan-plu_slice gpl-plu_slice place-plu_slice cts-plu_slice route-plu_slice final-plu_slice abstract-plu_slice
 floorplan-plu_slice: $(SLICE_PLACE)/2_floorplan.odb
 gpl-plu_slice: $(SLICE_PLACE)/3_gpl.odb
 place-plu_slice: $(SLICE_PLACE)/4_place.odb
+cts-plu_slice: $(SLICE_PLACE)/5_cts.odb
+route-plu_slice: $(SLICE_PLACE)/6_route.odb
+final-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
 
 # abstract: the LEF and one timing view a corner, each in a session of its own
 ABSTRACT_CORNERS := slow typical fast
 abstract_libs = $(if $(filter slow,$(1)),$(SS_LIBS),$(if $(filter fast,$(1)),$(FF_LIBS),$(TT_LIBS))) $(MACRO_LIBS)
 
-$(SLICE_ABSTRACT)/plu_slice.lef: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_PLACE)/4_place.odb
+$(SLICE_ABSTRACT)/plu_slice.lef: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_PLACE)/6_route.odb
 	mkdir -p $(@D)/logs
 	$(SLICE_ENV) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=lef $(LAYPNR_RUN) -log $(@D)/logs/lef.log flow/plu_slice/abstract.tcl
 
-$(SLICE_ABSTRACT)/plu_slice_%.lib: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_PLACE)/4_place.odb
+$(SLICE_ABSTRACT)/plu_slice_%.lib: $(call content,flow/plu_slice/abstract.tcl flow/common/open.tcl) $(SLICE_FINAL)/plu_slice.def
 	mkdir -p $(@D)/logs
-	$(SLICE_ENV) LIBS="$(call abstract_libs,$*)" ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=$* \
+	$(SLICE_ENV) LIBS="$(call abstract_libs,$*)" ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=$* FINAL_DIR=$(SLICE_FINAL) \
 		$(LAYPNR_RUN) -log $(@D)/logs/$*.log flow/plu_slice/abstract.tcl
 
 abstract-plu_slice: $(SLICE_ABSTRACT)/plu_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)
@@ -88,6 +110,30 @@ $(TOP_PLACE)/3_gpl.odb: $(call content,flow/yuma_plu/gpl.tcl tools/hooks/check.t
 $(TOP_PLACE)/4_place.odb: $(call content,flow/yuma_plu/place.tcl $(TOP_SCRIPTS) tools/hooks/yuma_plu_place.tcl) $(TOP_PLACE)/3_gpl.odb
 	mkdir -p $(@D)/logs
 	$(TOP_ENV) LAYOUT_HOOK=tools/hooks/yuma_plu_place.tcl $(LAYPNR_RUN) -log $(@D)/logs/4_place.log flow/yuma_plu/place.tcl
+
+TOP_ROUTE_ENV = $(TOP_ENV) FAST_LIBS="$(FF_LIBS) $(SLICE_ABSTRACT)/plu_slice_fast.lib" \
+	LAYOUT_HOOK=tools/hooks/yuma_plu_layers.tcl
+
+$(TOP_PLACE)/5_cts.odb: $(call content,flow/yuma_plu/cts.tcl tools/hooks/yuma_plu_layers.tcl $(TOP_SCRIPTS)) \
+		$(TOP_PLACE)/4_place.odb $(SLICE_ABSTRACT)/plu_slice_fast.lib
+	mkdir -p $(@D)/logs
+	$(TOP_ROUTE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/5_cts.log flow/yuma_plu/cts.tcl
+
+$(TOP_PLACE)/6_route.odb: $(call content,flow/yuma_plu/route.tcl tools/hooks/yuma_plu_layers.tcl $(TOP_SCRIPTS)) \
+		$(TOP_PLACE)/5_cts.odb
+	mkdir -p $(@D)/logs
+	$(TOP_ROUTE_ENV) $(LAYPNR_RUN) -log $(@D)/logs/6_route.log flow/yuma_plu/route.tcl
+
+TOP_FINAL := $(BUILD)/yuma_plu/final
+$(TOP_FINAL)/yuma_plu.def: $(call content,flow/yuma_plu/final.tcl $(TOP_SCRIPTS)) $(TOP_PLACE)/6_route.odb
+	mkdir -p $(@D)/logs
+	$(TOP_ROUTE_ENV) FINAL_DIR=$(@D) $(LAYPNR_RUN) -log $(@D)/logs/final.log flow/yuma_plu/final.tcl
+$(TOP_FINAL)/yuma_plu.v $(TOP_FINAL)/yuma_plu.spef: $(TOP_FINAL)/yuma_plu.def
+
+.PHONY: cts-yuma_plu route-yuma_plu final-yuma_plu
+cts-yuma_plu: $(TOP_PLACE)/5_cts.odb
+route-yuma_plu: $(TOP_PLACE)/6_route.odb
+final-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds
 
 .PHONY: floorplan-yuma_plu gpl-yuma_plu place-yuma_plu place
 floorplan-yuma_plu: $(TOP_PLACE)/2_floorplan.odb

@@ -1,3 +1,4 @@
 include flow/platform.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
