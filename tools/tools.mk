@@ -2,3 +2,4 @@ include flow/platform.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/timing.mk

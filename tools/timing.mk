@@ -1,0 +1,102 @@
+# flat timing: the router times both levels linked as one design, one session a mode and corner
+FLAT_THREADS ?= 4
+FLAT_RUN = $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -no_init -exit
+
+# views: place (wires estimated from placement, ideal clocks), final (the routed hand-off
+# views) or signoff (the sign-off runs' own extraction under their --out folders)
+FLAT_VIEWS ?= final
+FLAT_DIR ?= $(BUILD)/flat/$(FLAT_VIEWS)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_libs = $(if $(filter slow,$(1)),$(SS_LIBS),$(FF_LIBS)) $(MACRO_LIBS)
+
+SLICE_SIGNOFF_OUT ?= $(BUILD)/signoff/plu_slice
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/yuma_plu
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+
+ifeq ($(FLAT_VIEWS),place)
+FLAT_SLICE_NETLIST ?= $(SLICE_PLACE)/4_place.v
+FLAT_TOP_NETLIST ?= $(TOP_PLACE)/4_place.v
+FLAT_SLICE_DEF ?= $(SLICE_PLACE)/4_place.def
+FLAT_TOP_DEF ?= $(TOP_PLACE)/4_place.def
+flat_slice_spef = $(FLAT_DIR)/plu_slice.spef
+flat_top_spef = $(FLAT_DIR)/yuma_plu.spef
+FLAT_CLOCKS ?= ideal
+else ifeq ($(FLAT_VIEWS),signoff)
+FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+FLAT_SLICE_DEF ?= $(SLICE_SIGNOFF_OUT)/layout/final.def
+FLAT_TOP_DEF ?= $(TOP_SIGNOFF_OUT)/layout/final.def
+flat_slice_spef = $(SLICE_SIGNOFF_OUT)/parasitics/$(call signoff_corner,$(1)).spef
+flat_top_spef = $(TOP_SIGNOFF_OUT)/parasitics/$(call signoff_corner,$(1)).spef
+FLAT_CLOCKS ?= propagated
+else
+# ASAP7 has one set of extraction rules, so one SPEF a level serves both corners.
+FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/plu_slice.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/yuma_plu.v
+FLAT_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
+FLAT_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
+flat_slice_spef = $(SLICE_FINAL)/plu_slice.spef
+flat_top_spef = $(TOP_FINAL)/yuma_plu.spef
+FLAT_CLOCKS ?= propagated
+endif
+
+FLAT_ENV = FLAT_CLOCKS=$(FLAT_CLOCKS) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST)
+
+ifeq ($(FLAT_VIEWS),place)
+# placed views: each level's wires as its placement step estimated them
+$(FLAT_DIR)/plu_slice.spef: scripts/placed_parasitics.tcl $(SLICE_PLACE)/4_place.odb
+	mkdir -p $(@D)/logs
+	$(SLICE_ENV) LEVEL=plu_slice SPEF=$@ $(FLAT_RUN) -log $(@D)/logs/plu_slice_spef.log \
+		scripts/placed_parasitics.tcl > /dev/null
+
+$(FLAT_DIR)/yuma_plu.spef: scripts/placed_parasitics.tcl $(TOP_PLACE)/4_place.odb tools/hooks/yuma_plu_layers.tcl
+	mkdir -p $(@D)/logs
+	$(TOP_ENV) LEVEL=yuma_plu SPEF=$@ LAYOUT_HOOK=tools/hooks/yuma_plu_layers.tcl $(FLAT_RUN) \
+		-log $(@D)/logs/yuma_plu_spef.log scripts/placed_parasitics.tcl > /dev/null
+endif
+
+FLAT_INPUTS = scripts/flat_open.tcl $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+	$(sort $(foreach corner,$(FLAT_CORNERS),$(call flat_slice_spef,$(corner)) $(call flat_top_spef,$(corner))))
+
+# A session that misses or can't run still lets the others run; the table
+# that follows fails for it.
+define flat_session
+-mkdir -p $(FLAT_DIR)/$(2)_$(3) && rm -f $(FLAT_DIR)/$(2)_$(3)/$(4) && \
+	$(FLAT_ENV) MODE=$(2) CORNER=$(3) LIBS="$(call flat_libs,$(3))" SDC=constraints/yuma_plu_$(2).sdc \
+	SLICE_SPEF=$(call flat_slice_spef,$(3)) TOP_SPEF=$(call flat_top_spef,$(3)) REPORT_DIR=$(FLAT_DIR)/$(2)_$(3) \
+	$(FLAT_RUN) -log $(FLAT_DIR)/$(2)_$(3)/$(1).log scripts/$(1).tcl > /dev/null \
+	|| tail -3 $(FLAT_DIR)/$(2)_$(3)/$(1).log
+
+endef
+
+# table of the sessions' result lines; a missing line counts as a failure
+define flat_table
+@failed=0; echo "$(1)"; \
+for run in $(2); do \
+	if [ -s $(FLAT_DIR)/$$run/$(3) ]; then cat $(FLAT_DIR)/$$run/$(3); \
+	else echo "$$run: did not run, see $(FLAT_DIR)/$$run"; failed=1; fi; \
+	if grep -q FAIL $(FLAT_DIR)/$$run/$(3) 2>/dev/null; then failed=1; fi; \
+done; exit $$failed
+endef
+
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: flat-timing flat-clocks bus-plan
+flat-timing: scripts/flat_timing.tcl $(FLAT_INPUTS)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_session,flat_timing,$(mode),$(corner),summary.txt)))
+	$(call flat_table,mode   corner setup (ps)   TNS (ps)  hold (ps)   hold TNS   ends  result,$(FLAT_RUNS),summary.txt)
+
+# clock insertion and skew need a built tree and the functional mode's clocks
+flat-clocks: scripts/clock_report.tcl $(FLAT_INPUTS)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_report,func,$(corner),clock.txt))
+	$(call flat_table,clock latency (ps),$(foreach corner,$(FLAT_CORNERS),func_$(corner)),clock.txt)
+
+# bus plan tables from the top's layout and the flat paths
+FLAT_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
+bus-plan: scripts/bus_plan.py
+	$(PYTHON) scripts/bus_plan.py --top-def $(FLAT_TOP_DEF) --slice-def $(FLAT_SLICE_DEF) \
+		--lef $(FLAT_LEFS) --paths $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/paths.csv) \
+		> $(FLAT_DIR)/bus_plan.txt
+	@echo "bus plan tables in $(FLAT_DIR)/bus_plan.txt"
