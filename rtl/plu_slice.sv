@@ -40,10 +40,10 @@ module plu_slice
     end
   end
 
+  // The request is taken in every cycle and qualified by in_valid, so that
+  // req_valid drives no enable across the register.
   always_ff @(posedge clk) begin
-    if (req_valid) begin
-      in_request <= req_data;
-    end
+    in_request <= req_data;
   end
 
   // input queue

@@ -30,8 +30,11 @@ module plu_wake_xbar
     assign head_valid[s] = count != '0;
     assign head[s] = entry[read_index];
 
+    // The free entry at the write index takes the link's data in every cycle
+    // and counts only with slice_wake_valid, so the link's valid bit drives
+    // no enable across the buffer.
     always_ff @(posedge clk) begin
-      if (slice_wake_valid[s]) begin
+      if (count != COUNT_WIDTH'(WAKE_BUFFER_DEPTH)) begin
         entry[write_index] <= slice_wake_data[s];
       end
     end
