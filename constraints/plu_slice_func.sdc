@@ -22,32 +22,29 @@ set_timing_derate -late -cell_delay 1.10 $srams
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 
+# Link budgets are set where the top's flat timing leaves the most room on both
+# sides in all eight placements (slice port budgets, derivation); the top keeps
+# the figure given and the slice the rest of the 1,210 ps.
+
 # request link
-# The top's link register in the port block launches the request and the slice input
-# register at the west edge captures it. The link crosses up to 450 um of repeated
-# wire (about 330 ps), so 750 ps outside leaves 460 ps for the pin-to-register path.
-set_input_delay {*}$main -max 750 [get_ports {req_valid req_data*}]
+set_input_delay {*}$main -max 930 [get_ports {req_valid req_data*}]
 set_input_delay {*}$main -min 0 [get_ports {req_valid req_data*}]
-set_output_delay {*}$main -max 625 [get_ports req_credit]
+set_output_delay {*}$main -max 890 [get_ports req_credit]
 set_output_delay {*}$main -min 0 [get_ports req_credit]
 
 # wake link
-# The slice wake register feeds the top's per-slice wake buffer over the same distance.
-# Outputs leave the top 625 ps for wire and the buffer's write logic, and wake_credit
-# comes from the top's crossbar arbitration, so it gets the request link's 750 ps.
-set_output_delay {*}$main -max 625 [get_ports {wake_valid wake_data*}]
+set_output_delay {*}$main -max 760 [get_ports {wake_valid wake_data*}]
 set_output_delay {*}$main -min 0 [get_ports {wake_valid wake_data*}]
-set_input_delay {*}$main -max 750 [get_ports wake_credit]
+set_input_delay {*}$main -max 820 [get_ports wake_credit]
 set_input_delay {*}$main -min 0 [get_ports wake_credit]
 
 # event pulses to the top's counters
-set_output_delay {*}$main -max 625 [get_ports evt_*]
+set_output_delay {*}$main -max 820 [get_ports evt_*]
 set_output_delay {*}$main -min 0 [get_ports evt_*]
 
 # reset
-# rst_n comes from a register of the top and is a synchronous input here. It reaches
-# every flop of the slice, so the buffer tree inside gets the larger share.
-set_input_delay {*}$main -max 625 [get_ports rst_n]
+# rst_n comes from a register of the top and is a synchronous input here.
+set_input_delay {*}$main -max 680 [get_ports rst_n]
 set_input_delay {*}$main -min 0 [get_ports rst_n]
 
 # scan

@@ -56,8 +56,12 @@ set_input_delay {*}$main -min 0 [get_ports scan_in*]
 set_output_delay {*}$main -max 625 [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
 # The enables get no budget here, since the shift mode times them at 10 ns.
+# The shift mode also times the AXI inputs on clk, whose mean arrival is
+# earlier than the AXI flops' by the gate, so the layout pads them for that
+# hold as well.
 if {[info exists scan_paths_timed]} {
   set_input_delay {*}$main 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$main -min 0 -add_delay $axi_inputs
 }
 
 # asynchronous resets

@@ -24,24 +24,24 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.930]
+output_ns = [0.0, 0.890]
 
 [[timing.port]]
 name = "wake_*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.820]
+output_ns = [0.0, 0.760]
 
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.820]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.680]
 
 # scan pins in the functional mode, which stitching joins to the top's chains
 [[timing.port]]
