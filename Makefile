@@ -140,10 +140,10 @@ lock:
 # The top's mutants take about 45 minutes, most of it in proofs over the whole
 # unit, so CI draws mutants at the slice level and the top's run separately.
 function-plu_slice:
-	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/plu_slice
+	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function/plu_slice
 
 function-yuma_plu:
-	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-function/yuma_plu
+	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-function/yuma_plu
 
 .PHONY: mutants-yuma_plu
 mutants-yuma_plu:
@@ -154,6 +154,34 @@ early-plu_slice: $(SLICE_PLACE)/4_place.def
 
 early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
 	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/yuma_plu
+
+# whole sign-off from a clean checkout
+# Every level is rebuilt to GDS, the command runs on each, then the project's own
+# checks run on the routed views. Each step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-bad check-targets check-targets-bad \
+	reset-x reset-x-bad flat-timing flat-clocks
+.PHONY: signoff signoff-plu_slice signoff-yuma_plu
+signoff-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
+	$(SIGNOFF) run signoff/plu_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/plu_slice
+
+signoff-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds abstract-plu_slice
+	$(SIGNOFF) run signoff/yuma_plu.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/yuma_plu
+
+signoff:
+	@failed=""; \
+	for step in final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
+		"scan SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
+		"scan-bad SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
+		"check-floorplan SLICE_CHECK_DEF=$(SLICE_FINAL)/plu_slice.def" \
+		$(filter-out check-floorplan,$(SIGNOFF_SCRIPTS)); do \
+		echo "== $$step"; \
+		$(MAKE) $$step || failed="$$failed $${step%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 .PHONY: model-test
 model-test:
@@ -172,6 +200,9 @@ ci-layout:
 	$(MAKE) equiv-plu_slice EQUIV_NETLIST=$(SLICE_PLACE)/4_place.v
 	$(MAKE) early-plu_slice early-yuma_plu
 	$(MAKE) check-floorplan-bad CHECK_LEVELS=plu_slice
+	$(MAKE) scan-plu_slice
+	$(MAKE) scan-bad SCAN_LEVELS=plu_slice
+	$(MAKE) reset-x reset-x-bad
 
 .PHONY: clean
 clean:

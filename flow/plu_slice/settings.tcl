@@ -28,6 +28,12 @@ set link_pins {req_valid req_data* req_credit wake_valid wake_data* wake_credit 
 set channel_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Neighbouring pins on the channel edge left the top's M6 landings too close
+# together, so pins keep several tracks apart.
+set pin_min_distance 0.4
+# Channel pins stay on the eastern half of the edge, away from the west end of
+# the top's clock channel, which every link passes.
+set channel_pin_span {60 100}
 
 # power grid
 set rail_width 0.018

@@ -119,7 +119,7 @@ lappend trunk_nets [connect_trunk $corner clock_trunk_channel \
   [list [$middle findITerm A] [[lindex [concat $port_block_chain [list $port_block]] 0] findITerm A]]]
 set chain [concat $port_block_chain [list $port_block]]
 for {set stage 0} {$stage < [llength $port_block_chain]} {incr stage} {
-  lappend trunk_nets [connect_trunk [lindex $chain $stage] clock_port_block_delay$stage \
+  lappend trunk_nets [connect_trunk [lindex $chain $stage] clock_port_block_chain$stage \
     [list [[lindex $chain [expr {$stage + 1}]] findITerm A]]]
 }
 lappend trunk_nets [connect_trunk $middle clock_trunk_halves \

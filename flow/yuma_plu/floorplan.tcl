@@ -77,6 +77,53 @@ puts "region port_block: [llength $logic] cells"
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
+# link ends
+# The cell at each slice link pin starts at the port block's east edge, level
+# with the pin, one column a slice column, and holds there through global
+# placement. Left free, these cells gathered at the clock channel, and every
+# link squeezed through its west end; this way the links of both rows leave
+# the port block at the height of their pins. Repair may move them later.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set link_ends {}
+foreach inst $slices {
+  set column [expr {[lsearch $slices $inst] % 4}]
+  set x [expr {round(($west - $slice_halo - ($column + 1) * $link_end_pitch) * $dbu)}]
+  set x [expr {($x / $site_width) * $site_width}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^(req_|wake_|evt_)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set ends {}
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        lappend ends [$other getInst]
+      }
+    }
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set end [lindex $ends 0]
+    foreach candidate $ends {
+      if {[string compare [$candidate getName] [$end getName]] < 0} {
+        set end $candidate
+      }
+    }
+    set box [$iterm getBBox]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 / $row_height) * $row_height}]
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} {
+        $end setOrient [$row getOrient]
+      }
+    }
+    $end setLocation $x $y
+    $end setPlacementStatus FIRM
+    lappend link_ends $end
+  }
+}
+puts "link ends: [llength $link_ends] cells held at the port block's east edge"
+
 # power grid
 # Rails and M5 straps feed the top's own rows. M8 and M9 cover the die and
 # reach the slices' M5 pins through via stacks, so M6 and M7 stay free for

@@ -11,6 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 global_placement -timing_driven -density $place_density
 
+# the link ends held at the floorplan are free from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+      && [[$inst getMaster] getName] ne $tap_master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # AXI flops run on the divider's gated clock and close the last chain.
 set axi_flops {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -14,14 +14,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 run_hook
 
 # global route
-global_route -congestion_report_file $::env(RESULTS_DIR)/6_route.congestion.rpt
+# Link repeaters crowd the west end of the clock channel, where the global
+# route ends a few tracks short in some gcells; the detailed router is left to
+# settle those, and its violation count decides.
+global_route -allow_congestion -congestion_report_file $::env(RESULTS_DIR)/6_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route
+global_route -allow_congestion
 
 # detailed route
 detailed_route -output_drc $::env(RESULTS_DIR)/6_route.drc.rpt \

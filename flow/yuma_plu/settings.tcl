@@ -1,11 +1,12 @@
 # floorplan
 set site_name asap7sc7p5t
 set slice_master plu_slice
-set port_block_width 25.0
-set channel_width 10.0
+set port_block_width 30.0
+set channel_width 11.5
 set south_margin 4.0
 set track_step 0.048
 set slice_halo 1.0
+set link_end_pitch 1.5
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
