@@ -16,6 +16,7 @@ scan_inputs_plu_slice = plu_slice $(SCAN_SLICE_NETLIST) --settings flow/plu_slic
 scan_inputs_yuma_plu = yuma_plu $(SCAN_TOP_NETLIST) --link $(SCAN_SLICE_NETLIST) \
 	--settings flow/yuma_plu/settings.tcl
 SCAN_CASES := $(sort $(wildcard tests/cases/scan/*.case))
+SCAN_LEVELS ?= plu_slice yuma_plu
 
 .PHONY: scan scan-plu_slice scan-yuma_plu scan-bad
 scan-plu_slice: $(SCAN_SLICE_NETLIST)
@@ -27,10 +28,11 @@ scan-yuma_plu: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 scan: scan-plu_slice scan-yuma_plu
 
 # passes only if every case of a broken chain fails
-scan-bad: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
+scan-bad: $(SCAN_SLICE_NETLIST) $(if $(filter yuma_plu,$(SCAN_LEVELS)),$(SCAN_TOP_NETLIST))
 	@failed=0; \
 	for case in $(SCAN_CASES); do \
 		level=$$(sed -n 's/^level //p' $$case); \
+		case " $(SCAN_LEVELS) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
 		if [ "$$level" = plu_slice ]; then inputs="$(scan_inputs_plu_slice)"; \
 		else inputs="$(scan_inputs_yuma_plu)"; fi; \
 		work=$(SCAN_DIR)/cases/$$(basename $$case .case); \

@@ -8,7 +8,7 @@ foreach slice [get_cells u_slice*] {
   }
 }
 set_net_routing -layers M6-M7 $links
-set trunk [get_nets -quiet {clock_trunk_* clock_port_block_delay*}]
+set trunk [get_nets -quiet {clock_trunk_* clock_port_block_chain*}]
 if {[llength $trunk] > 0} {
   set_net_routing -layers M6-M7 $trunk
 }
