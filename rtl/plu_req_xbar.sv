@@ -173,10 +173,31 @@ module plu_req_xbar
 
     assign credits_full[s] = credits == CREDIT_WIDTH'(SLICE_QUEUE_DEPTH);
 
-    bypass_first: assert property (@(posedge clk) disable iff (reset !== 1'b0) (count == '0 && any_accepted) |-> accept[first_port]);
-    credit_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) CREDIT_WIDTH'(admitted) <= credits);
-    credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= CREDIT_WIDTH'(SLICE_QUEUE_DEPTH));
-    buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= COUNT_WIDTH'(LINK_BUFFER_DEPTH));
+`ifndef SYNTHESIS
+    // A random start is no state of the design, and the reset registers can
+    // glitch while they fill, so the rules hold once a reset has lasted three
+    // cycles.
+    bit [1:0] reset_cycles = 2'd0;
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        if (reset_cycles != 2'd3) begin
+          reset_cycles <= reset_cycles + 2'd1;
+        end
+        if (reset_cycles == 2'd2) begin
+          reset_seen <= 1'b1;
+        end
+      end else begin
+        reset_cycles <= 2'd0;
+      end
+    end
+
+    bypass_first: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (count == '0 && any_accepted) |-> accept[first_port]);
+    credit_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) CREDIT_WIDTH'(admitted) <= credits);
+    credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) credits <= CREDIT_WIDTH'(SLICE_QUEUE_DEPTH));
+    buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) count <= COUNT_WIDTH'(LINK_BUFFER_DEPTH));
+`endif
 
   end
 

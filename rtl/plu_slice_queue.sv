@@ -162,8 +162,28 @@ module plu_slice_queue
   end
 
   // rules
+  // A random start is no state of the design, and the reset registers can
+  // glitch while they fill, so the rules hold once a reset has lasted three
+  // cycles. They and their flags are for simulation only.
+`ifndef SYNTHESIS
+  bit [1:0] reset_cycles = 2'd0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 2'd3) begin
+        reset_cycles <= reset_cycles + 2'd1;
+      end
+      if (reset_cycles == 2'd2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!(enqueue && count - COUNT_WIDTH'($countones(removed)) >= COUNT_WIDTH'(DEPTH)));
       assert (!(offer_taken[0] && !offer_valid[0]));
       assert (!(offer_taken[1] && !offer_valid[1]));
@@ -171,5 +191,6 @@ module plu_slice_queue
       assert (credit_pending <= COUNT_WIDTH'(DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -94,11 +94,32 @@ module plu_slice_wake
   end
 
   // rules
+  // A random start is no state of the design, and the reset registers can
+  // glitch while they fill, so the rules hold once a reset has lasted three
+  // cycles. They and their flags are for simulation only.
+`ifndef SYNTHESIS
+  bit [1:0] reset_cycles = 2'd0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 2'd3) begin
+        reset_cycles <= reset_cycles + 2'd1;
+      end
+      if (reset_cycles == 2'd2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (count_after_pop + COUNT_WIDTH'(push_first) + COUNT_WIDTH'(push_second) <= COUNT_WIDTH'(DEPTH));
       assert (!(wake_credit && credits == CREDIT_WIDTH'(WAKE_BUFFER_DEPTH)));
     end
   end
+`endif
 
 endmodule

@@ -54,7 +54,28 @@ module plu_wake_xbar
     end
 
     // the slice sends only on a credit
-    buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) slice_wake_valid[s] |-> count < COUNT_WIDTH'(WAKE_BUFFER_DEPTH));
+`ifndef SYNTHESIS
+    // A random start is no state of the design, and the reset registers can
+    // glitch while they fill, so the rules hold once a reset has lasted three
+    // cycles.
+    bit [1:0] reset_cycles = 2'd0;
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        if (reset_cycles != 2'd3) begin
+          reset_cycles <= reset_cycles + 2'd1;
+        end
+        if (reset_cycles == 2'd2) begin
+          reset_seen <= 1'b1;
+        end
+      end else begin
+        reset_cycles <= 2'd0;
+      end
+    end
+
+    buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) slice_wake_valid[s] |-> count < COUNT_WIDTH'(WAKE_BUFFER_DEPTH));
+`endif
 
   end
 
