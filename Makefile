@@ -10,7 +10,7 @@ SLICE_RTL_FILES := rtl/plu_pkg.sv rtl/plu_slice.sv rtl/plu_slice_queue.sv rtl/pl
 	rtl/plu_bank.sv rtl/plu_sram_256x128.sv rtl/plu_sram_256x34.sv
 
 .PHONY: all
-all: place pictures
+all: final-yuma_plu pictures
 
 # content stamps
 # A stamp is rewritten only when its file's content changes, so a stage is redone
@@ -43,31 +43,31 @@ $(TOP_FINAL)/yuma_plu.gds: scripts/def2gds.py $(TOP_FINAL)/yuma_plu.def $(SLICE_
 		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
 		> $(TOP_FINAL)/logs/gds.log 2>&1 || (tail $(TOP_FINAL)/logs/gds.log; exit 1)
 
-# pictures of the placed levels
+# pictures of the routed levels
 OPENROAD ?= openroad
 # the top is drawn wide enough that single cells still show
 SLICE_PICTURE_WIDTH ?= 480
 TOP_PICTURE_WIDTH ?= 2400
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
 
-doc/images/plu_slice_place.png: scripts/picture.tcl $(SLICE_PLACE)/4_place.def
+doc/images/plu_slice.png: scripts/picture.tcl $(SLICE_FINAL)/plu_slice.def
 	mkdir -p $(@D)
-	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_PLACE)/4_place.def IMAGE=$@ \
-		IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) IMAGE_REGIONS=true $(PICTURE_RUN) > $(SLICE_PLACE)/logs/picture.log 2>&1
+	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_FINAL)/plu_slice.def IMAGE=$@ \
+		IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) IMAGE_REGIONS=true $(PICTURE_RUN) > $(SLICE_FINAL)/logs/picture.log 2>&1
 
-doc/images/yuma_plu_place.png: scripts/picture.tcl $(TOP_PLACE)/4_place.def
+doc/images/yuma_plu.png: scripts/picture.tcl $(TOP_FINAL)/yuma_plu.def
 	mkdir -p $(@D)
-	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_PLACE)/4_place.def IMAGE=$@ \
-		IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_PLACE)/logs/picture.log 2>&1
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ \
+		IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_FINAL)/logs/picture.log 2>&1
 
 # the small copy is the README's
-doc/images/yuma_plu_small.png: scripts/picture.tcl $(TOP_PLACE)/4_place.def
+doc/images/yuma_plu_small.png: scripts/picture.tcl $(TOP_FINAL)/yuma_plu.def
 	mkdir -p $(@D)
-	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_PLACE)/4_place.def IMAGE=$@ \
-		IMAGE_WIDTH=640 IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_PLACE)/logs/picture_small.log 2>&1
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ \
+		IMAGE_WIDTH=640 IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_FINAL)/logs/picture_small.log 2>&1
 
 .PHONY: pictures
-pictures: doc/images/plu_slice_place.png doc/images/yuma_plu_place.png doc/images/yuma_plu_small.png
+pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_small.png
 
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
@@ -175,8 +175,7 @@ signoff:
 	for step in final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
 		"scan SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
 		"scan-bad SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
-		"check-floorplan SLICE_CHECK_DEF=$(SLICE_FINAL)/plu_slice.def" \
-		$(filter-out check-floorplan,$(SIGNOFF_SCRIPTS)); do \
+		$(SIGNOFF_SCRIPTS); do \
 		echo "== $$step"; \
 		$(MAKE) $$step || failed="$$failed $${step%% *}"; \
 	done; \

@@ -1,5 +1,6 @@
 # run as: klayout -b -r scripts/def2gds.py -rd design=D.def -rd out=D.gds -rd tech=T.lyt
 #   -rd lefs="..." -rd gds="..." [-rd empty=REGEXP]
+import os
 import re
 import sys
 
@@ -9,7 +10,7 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options.dup()
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split()
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 

@@ -394,7 +394,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    work = Path(args.work)
+    # the simulator runs inside the work folder, so every path it gets is absolute
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     sources = [args.netlist] + args.link
     texts = {path: Path(path).read_text() for path in sources}

@@ -24,6 +24,34 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# port buffers
+# Setup repair took some port buffers out again, and buffer_ports passes over
+# inputs under case analysis. Every port that meets logic gets a buffer back
+# here, after the last repair that removes buffers, and keeps it.
+foreach port [get_ports *] {
+  if {[get_name $port] eq "clk"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set cell [get_cells -of_objects [lindex $pins 0]]
+  if {[llength $pins] > 1 || ![string match BUF* [get_property $cell ref_name]]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_name $net] \
+      -buffer_name port_buffer -net_name port_net
+  }
+  foreach buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]] {
+    set_dont_touch [get_name $buffer]
+  }
+}
+detailed_placement
+check_placement -verbose
 global_route -allow_congestion
 
 # detailed route

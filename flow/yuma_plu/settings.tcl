@@ -49,6 +49,7 @@ set max_wire_length 110
 # sizes scan flops within RVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
 
 # clock trunk
 set clock_wire_layer M6
@@ -71,6 +72,6 @@ set hold_margin 10
 
 # routing
 set route_iterations 64
-set routed_setup_margin 5
+set routed_setup_margin 15
 set routed_hold_margin 8
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
