@@ -46,7 +46,7 @@ scan-bad: $(SCAN_SLICE_NETLIST) $(if $(filter yuma_plu,$(SCAN_LEVELS)),$(SCAN_TO
 	exit $$failed
 
 # four-state run of the top after reset
-RESET_X_DIR = $(BUILD)/reset_x
+RESET_X_DIR = $(abspath $(BUILD))/reset_x
 RESET_X_FILES = $(RTL_FILES) $(wildcard tb/macros/*.sv) tb/reset_x_tb.sv
 RESET_X_RUN = cd $(RESET_X_DIR) && $(SIMULATE) --timescale 1ns/1ps $(abspath $(RESET_X_FILES)) --top reset_x_tb
 RESET_X_SKIPS := rst_n axi_rst_n
