@@ -101,8 +101,8 @@ the bank pipeline model and the message model, are run by ``make model``.
      - The synchronizers use ``DFFASRHQNx1``, stay off the chains and pass
        the pin reset through in test mode.
      - the placed-design check, which finds every flop but the
-       synchronizers a scan flop. The scan shift simulation through every
-       chain is not written yet.
+       synchronizers a scan flop, and the scan shift simulation through all
+       36 chains of the routed netlists (run r4)
    * - m4
      - Credits came back only when an entry left the queue, so 16 requests
        that bypassed an empty queue used up the counter. No port told the top
@@ -121,8 +121,8 @@ the bank pipeline model and the message model, are run by ``make model``.
      - Registers stand along the read data pins and the write mux along the
        write data pins, about 80 um of loop wire is budgeted, and a strip is
        kept for hold buffers.
-     - placed and routed timing of the update loop at the slow corner, in the
-       run records
+     - routed timing of the slice at the slow corner with extracted wires,
+       in the slice's sign-off runs (runs r1 and r4)
    * - S1
      - With the hash taken from the offset to the origin, rewriting the
        origin while locks are held maps the owners' releases and the waiters

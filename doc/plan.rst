@@ -189,26 +189,37 @@ bank (estimate), because the macro's 50 ps hold time at the fast corner cannot
 be met by placement alone.
 
 The link pins (``req_*``, ``wake_*``, ``evt_*``) are on the west edge below
-the bank 0 waiter SRAM. The clock, reset, test and scan pins are on the south
-edge, which faces the clock channel in both rows. The slice routes signals on
+the bank 0 waiter SRAM. The clock pin is in the middle of the south edge,
+which faces the clock channel in both rows, and the reset, test and scan pins
+are on its eastern half, 0.4 um apart at least, away from the west end of the
+channel that every link passes. The slice routes signals on
 M2 to M5 and has its supply pins on M5.
 
 Top outline
 ~~~~~~~~~~~
 
-A port block 25 um wide runs along the west edge. East of it the eight slices
-stand in four columns and two rows, separated by plain channels of 12 um.
-Slice s is placed in column s mod 4, in the south row for s < 4. The north row
-is placed R0 and the south row MX, so every slice's south edge in R0 faces the
-horizontal channel between the rows.
+A port block 30 um wide runs along the west edge. East of it the eight slices
+stand in four columns and two rows, separated by plain channels of about
+11.5 um. Slice s is placed in column s mod 4, in the south row for s < 4. The
+north row is placed R0 and the south row MX, so every slice's south edge in R0
+faces the horizontal channel between the rows.
+
+The port block was planned at 25 um. At the first routed top, the repair
+buffers of the links had no room left beside their drivers and gathered at
+the west end of the clock channel, where the global route overflowed. The
+block was widened to 30 um and the channels to 11.5 um, within their limit of
+12 um (run r3).
 
 ============================================= ========================
-Dimension                                     Value (estimate)
+Dimension                                     Value (as built)
 ============================================= ========================
-width, 25 + 4 x 105 + 3 x 12                  481 um
-height, 2 x 105 + 12                          222 um
-aspect ratio                                  2.17
-area                                          0.107 mm2
+slice outline                                 103.248 x 105.84 um
+width, 30 + 3 x 114.768 + 103.248, on sites   477.792 um
+height, 4.032 + 117.384 + 105.84, on rows     228.96 um
+vertical channels                             11.52 um
+horizontal channel                            11.544 um
+aspect ratio                                  2.09
+area                                          0.109 mm2
 ============================================= ========================
 
 ::
@@ -239,17 +250,16 @@ own chains below the port block.
 ========================= ======= ========= ======== ==================
 Edge                      Pins    Layer     Length   Tracks
 ========================= ======= ========= ======== ==================
-top west (4 x 75)         300     M6        222 um   3,470 at 0.064 um
-top south                 184     M5        481 um   10,020 at 0.048 um
-top south, AXI only       106     M5        25 um    520 at 0.048 um
-slice west, below SRAM    69      M4        61 um    1,270 at 0.048 um
-slice south               12      M5        105 um   2,187 at 0.048 um
+top west (4 x 75)         300     M6        229 um   3,578 at 0.064 um
+top south                 184     M7        476 um   7,438 at 0.064 um
+top south, AXI only       106     M7        58 um    906 at 0.064 um
+slice west, below SRAM    70      M4        61 um    1,270 at 0.048 um
+slice south, east half    11      M5        40 um    833 at 0.048 um
 ========================= ======= ========= ======== ==================
 
 Each core has 75 pins (48 request data, valid, ready, 24 wake data and wake
 valid). The south edge has 4 clock and reset pins, 106 AXI pins, 2 test pins
-and 72 scan pins. Every group fits at one pin per two tracks, the AXI group in
-the port block's 25 um included.
+and 72 scan pins. Every group fits at one pin per two tracks.
 
 
 Latency budget
@@ -315,31 +325,39 @@ is an estimate until the placed and routed slice is timed at the slow corner.
 Clock plan
 ----------
 
-``clk`` enters at the southwest corner on the south edge. It runs north through
-the port block to the clock channel on M6 and M7 with a double-width rule, and
-along the channel to the tree's root at its middle. From there a balanced tree
-reaches the eight slice clock pins and the port block. The port block's branch
-also feeds the ``axi_clk`` gate, whose enable is a toggle flop next to it. The
-generated clock ``axi_clk`` is declared at that gate's output.
+``clk`` enters on the south edge 5 um from the southwest corner. A trunk of
+fixed buffers (``BUFx16f``) carries it on M6 and M7 with a double-width,
+double-spacing rule: an entry buffer next to the pin, a climb of 115 um on M7
+to a corner buffer at the height of the clock channel, a run of 240 um on M6
+along the channel to a buffer in the middle of the slice columns, and from
+there two pair buffers, each halfway between two columns, that drive the four
+slice clock pins of their columns directly. Every slice pin is the same wire
+length from the middle buffer, and the two rows share each column's x, so the
+eight slices see nearly the same arrival.
+
+The port block's tree hangs on the corner buffer behind a chain of six small
+buffers, which holds the top's flops back by the rest of the trunk and the
+slices' own trees, so that top and slice flops are balanced against one mean
+arrival. Below the chain the tree builder makes the port block's tree and the
+``axi_clk`` gate's own tree, since nets behind a gate are otherwise left as
+they are. The trunk's buffers and nets are fixed and kept from repair. The
+slice builds its own tree from its clock pin, with 30 ps of skew allowed.
 
 ========================================= ========= =================
-Segment                                   Wire      Delay (estimate)
+Segment                                   Wire      Delay (slow, late)
 ========================================= ========= =================
-clock pin and root buffer                             25 ps
-corner to the clock channel               115 um    75 ps
-trunk and branch to the farthest slice    430 um    280 ps
-inside a slice                                      200 ps
-**insertion to a slice flop**                       **580 ps**
-``axi_clk`` gate and local branch                   120 ps
-**insertion to an AXI flop**                        **700 ps**
+pin, entry buffer and climb               115 um    130 ps
+run along the channel                     240 um    110 ps
+split to the pair buffers and slice pins  170 um    80 ps
+**slice clock pin**                                 **about 320 ps**
+inside a slice                                      about 200 ps
+delay chain and port block tree                     about 430 ps
 ========================================= ========= =================
 
-The limits are 595 ps to every flop and 715 ps through the gate, so the margin
-of about 15 ps is tight and is checked at the first clock tree. The skew limit
-of 100 ps is shared: the slice clock pins and the port block's branch are
-matched within 30 ps, and a slice's own tree holds 70 ps. Slice and top flops
-are balanced against the tree's mean arrival. The registers on the core and AXI
-port paths are kept within 62 ps (5% of the ``clk`` period) of the mean.
+The limits are 595 ps to every flop and 715 ps through the gate, with 100 ps
+of skew over all slice and top flops. The flat clock report gives the
+arrival at every flop across both levels, as the midpoint of the early and
+late arrivals; its figures are in the run records and in the table of results.
 The reset synchronizers and the toggle flop are placed in the port block beside
 the clock entry.
 
@@ -416,17 +434,43 @@ Port budgets count from the mean clock arrival at the registers.
      - 1,335 ps
    * - slice link ports
      - ``clk``
-     - 960 ps
-     - 250 ps
+     - 680 to 930 ps
+     - 280 to 530 ps
 
 The inside figures are the period less the outside delay and the setup
 uncertainty. ``axi_phase`` comes from the cluster like a request and takes the
-request budget. A slice keeps 250 ps of each link cycle inside, from a pin to
-its input register or from its wake register to a pin, and the same budget
-holds in all eight placements, so one abstract serves them all. The top keeps
-the other 960 ps for the link register and the wire.
+request budget. Each slice port group has one budget that holds in all eight
+placements, so one abstract serves them all; the budgets and their derivation
+from the top's flat timing are given in the Yuma-PLU slice port budgets.
 
 The reset pins are asynchronous. Each is bounded by a maximum delay of one
 ``clk`` period to its synchronizer's clear, with no hold check, because the
 assertion is meant to reach the synchronizer at any time. ``test_mode`` is
 static and set by case analysis.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that introduced this section. The last
+changes before it came from the first flat timing of the routed levels: the
+slice input register and the top's wake buffers no longer take the link's
+valid bit as an enable. A later change to the RTL needs a reason from a
+sign-off report, a review finding or a failing test, and is made as an ECO
+patch with its own configuration.
+
+The outlines that the frozen RTL gives, for the limits:
+
+=============== ========================= ============================== ==================
+Level           Die and core              Basis                          Check
+=============== ========================= ============================== ==================
+``plu_slice``   103.248 x 105.84 um       2,328 um2 of cells and         53.9% utilization
+                                          3,559 um2 of SRAMs at 54%,     at the floorplan
+                                          on rows and sites
+``yuma_plu``    477.792 x 228.96 um       port block 30 um, slices in    2.09 to 1
+                                          four columns and two rows,
+                                          channels 11.52 and 11.544 um
+=============== ========================= ============================== ==================
+
+The die and the core are the same at both levels; the slice has no ring, and
+the top's grid sits on its rows.
