@@ -439,9 +439,10 @@ Port budgets count from the mean clock arrival at the registers.
 
 The inside figures are the period less the outside delay and the setup
 uncertainty. ``axi_phase`` comes from the cluster like a request and takes the
-request budget. Each slice port group has one budget that holds in all eight
-placements, so one abstract serves them all; the budgets and their derivation
-from the top's flat timing are given in the Yuma-PLU slice port budgets.
+request budget. Each slice port group has one budget for all eight
+placements, so one abstract serves them all. The budgets and their derivation
+from the top's flat timing are given in the Yuma-PLU slice port budgets, with
+the one group (wake) that the final layout misses by 13 ps.
 
 The reset pins are asynchronous. Each is bounded by a maximum delay of one
 ``clk`` period to its synchronizer's clear, with no hold check, because the
