@@ -41,6 +41,33 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The chip's upper grid feeds the top through points on its M9 straps, 50 um
+# apart in both directions for each rail.
+[power]
+sources.VDD = [
+  ["M9", 7.2, 25.0], ["M9", 57.2, 25.0], ["M9", 107.2, 25.0], ["M9", 157.2, 25.0], ["M9", 207.2, 25.0],
+  ["M9", 257.2, 25.0], ["M9", 307.2, 25.0], ["M9", 357.2, 25.0], ["M9", 407.2, 25.0], ["M9", 457.2, 25.0],
+  ["M9", 7.2, 75.0], ["M9", 57.2, 75.0], ["M9", 107.2, 75.0], ["M9", 157.2, 75.0], ["M9", 207.2, 75.0],
+  ["M9", 257.2, 75.0], ["M9", 307.2, 75.0], ["M9", 357.2, 75.0], ["M9", 407.2, 75.0], ["M9", 457.2, 75.0],
+  ["M9", 7.2, 125.0], ["M9", 57.2, 125.0], ["M9", 107.2, 125.0], ["M9", 157.2, 125.0], ["M9", 207.2, 125.0],
+  ["M9", 257.2, 125.0], ["M9", 307.2, 125.0], ["M9", 357.2, 125.0], ["M9", 407.2, 125.0], ["M9", 457.2, 125.0],
+  ["M9", 7.2, 175.0], ["M9", 57.2, 175.0], ["M9", 107.2, 175.0], ["M9", 157.2, 175.0], ["M9", 207.2, 175.0],
+  ["M9", 257.2, 175.0], ["M9", 307.2, 175.0], ["M9", 357.2, 175.0], ["M9", 407.2, 175.0], ["M9", 457.2, 175.0],
+  ["M9", 7.2, 225.0], ["M9", 57.2, 225.0], ["M9", 107.2, 225.0], ["M9", 157.2, 225.0], ["M9", 207.2, 225.0],
+  ["M9", 257.2, 225.0], ["M9", 307.2, 225.0], ["M9", 357.2, 225.0], ["M9", 407.2, 225.0], ["M9", 457.2, 225.0],
+]
+sources.VSS = [
+  ["M9", 29.0, 25.0], ["M9", 79.0, 25.0], ["M9", 129.0, 25.0], ["M9", 179.0, 25.0], ["M9", 229.0, 25.0],
+  ["M9", 279.0, 25.0], ["M9", 329.0, 25.0], ["M9", 379.0, 25.0], ["M9", 429.0, 25.0], ["M9", 29.0, 75.0],
+  ["M9", 79.0, 75.0], ["M9", 129.0, 75.0], ["M9", 179.0, 75.0], ["M9", 229.0, 75.0], ["M9", 279.0, 75.0],
+  ["M9", 329.0, 75.0], ["M9", 379.0, 75.0], ["M9", 429.0, 75.0], ["M9", 29.0, 125.0], ["M9", 79.0, 125.0],
+  ["M9", 129.0, 125.0], ["M9", 179.0, 125.0], ["M9", 229.0, 125.0], ["M9", 279.0, 125.0], ["M9", 329.0, 125.0],
+  ["M9", 379.0, 125.0], ["M9", 429.0, 125.0], ["M9", 29.0, 175.0], ["M9", 79.0, 175.0], ["M9", 129.0, 175.0],
+  ["M9", 179.0, 175.0], ["M9", 229.0, 175.0], ["M9", 279.0, 175.0], ["M9", 329.0, 175.0], ["M9", 379.0, 175.0],
+  ["M9", 429.0, 175.0], ["M9", 29.0, 225.0], ["M9", 79.0, 225.0], ["M9", 129.0, 225.0], ["M9", 179.0, 225.0],
+  ["M9", 229.0, 225.0], ["M9", 279.0, 225.0], ["M9", 329.0, 225.0], ["M9", 379.0, 225.0], ["M9", 429.0, 225.0],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -73,3 +100,19 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each released through its two-flop synchronizer"
+
+# AXI4-Lite ports that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word aligned, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has these bits: ORIGIN holds [10:0] and [26:16], STATUS its two flags, and a write to a counter clears it whatever the data"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"

@@ -158,6 +158,8 @@ package plu_tb_pkg;
     int wakes;
     int later_wakes;
     int order_checks;
+    // most waiter entries each bank can hold for the acquires not yet granted, two for a pixel and one more a waiter
+    int pool_bound[NUM_BANKS];
 
     function new();
       clear();
@@ -176,6 +178,8 @@ package plu_tb_pkg;
         open_records[o].delete();
       foreach (outstanding[c])
         outstanding[c] = 0;
+      foreach (pool_bound[b])
+        pool_bound[b] = 0;
       illegal_ops = 0;
       nonowner_releases = 0;
       region_misses = 0;
@@ -254,8 +258,10 @@ package plu_tb_pkg;
         open_records[o].push_back(id);
         outstanding[core]++;
         for (int i = 0; i < 4; i++)
-          if (mask[i])
+          if (mask[i]) begin
+            pool_bound[bank_of(x, y)] += waiting[pixel_key(x, y, i)].size() == 0 ? 2 : 1;
             waiting[pixel_key(x, y, i)].push_back(id);
+          end
         return id;
       end
 
@@ -340,6 +346,7 @@ package plu_tb_pkg;
         foreach (waiting[key][j])
           if (waiting[key][j] == r.id) begin
             waiting[key].delete(j);
+            pool_bound[bank_of(r.quad_x, r.quad_y)] -= waiting[key].size() == 0 ? 2 : 1;
             break;
           end
         foreach (waiting[key][j]) begin

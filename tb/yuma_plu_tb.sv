@@ -4,6 +4,9 @@ module yuma_plu_tb;
 
   localparam int MAX_MISSES = 20;
   localparam int NO_CYCLE = -1000000;
+  // At power-up the reset registers hold any value until the reset has filled
+  // them, 2 to 3 cycles after the pins, and the outputs follow a cycle later.
+  localparam int POWER_UP_CYCLES = 5;
 
   // run settings
   real period_ns = 1.25;
@@ -138,6 +141,7 @@ module yuma_plu_tb;
     request_t req;
     int not_before;
     int parked;
+    int planned;
   } item_t;
 
   item_t queue_items [NUM_CORES][$];
@@ -161,6 +165,7 @@ module yuma_plu_tb;
   int tag_record [NUM_CORES][1024];
   int tag_queued [NUM_CORES][1024];
   int next_tag [NUM_CORES];
+  int pool_planned [NUM_BANKS];
 
   typedef struct {
     int cycle;
@@ -407,6 +412,7 @@ module yuma_plu_tb;
     if (extra_pixel_percent > 0 && r.mask != 15 && traffic.chance(extra_pixel_percent))
       extra = (15 & ~r.mask) & (1 << traffic.below(4));
     it.parked = 0;
+    it.planned = 0;
     it.not_before = cycle + 1 + traffic.below(hold_max + 1);
     if (!one_hot(mask) && traffic.chance(20)) begin
       int first;
@@ -422,7 +428,7 @@ module yuma_plu_tb;
 
   // request handshakes and wakes, sampled in the middle of the cycle
   function automatic void sample_cores();
-    if (!ports_open && !main_in_reset() && cycle >= 3 && req_ready != '0) begin
+    if (!ports_open && !main_in_reset() && cycle >= POWER_UP_CYCLES && req_ready != '0) begin
       if (req_ready !== '1)
         miss($sformatf("request ports opened apart (ready %b)", req_ready));
       ready_rise_cycle = cycle;
@@ -434,7 +440,7 @@ module yuma_plu_tb;
       bit accepted;
       accepted = req_valid[c] && req_ready[c];
 
-      if (cycle >= 3) begin
+      if (cycle >= POWER_UP_CYCLES) begin
         if (req_ready[c] === 1'bx)
           miss($sformatf("req%0d_ready unknown", c));
         if (main_in_reset() && req_ready[c])
@@ -479,6 +485,8 @@ module yuma_plu_tb;
           if (current[c].req.op == OP_ACQUIRE && tag_queued[c][current[c].req.tag] > 0)
             tag_queued[c][current[c].req.tag]--;
         end
+        if (current[c].planned > 0)
+          pool_planned[bank_of(int'(current[c].req.quad_x), int'(current[c].req.quad_y))] -= current[c].planned;
       end
       ready_last[c] = req_ready[c];
       accepted_last[c] = accepted;
@@ -487,7 +495,7 @@ module yuma_plu_tb;
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       wake_event_t e;
-      if (cycle < 3)
+      if (cycle < POWER_UP_CYCLES)
         continue;
       if (wake_valid[c] === 1'bx)
         miss($sformatf("wake%0d_valid unknown", c));
@@ -514,6 +522,9 @@ module yuma_plu_tb;
 
   // drop what the cores planned when a main reset loses every lock
   function automatic void forget_cores();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++)
+      pool_planned[b] = 0;
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       queue_items[c].delete();
@@ -619,6 +630,7 @@ module yuma_plu_tb;
     it.req = make_request(op, quad_x, quad_y, mask, warp, tag);
     it.not_before = cycle + 1 + delay;
     it.parked = parked;
+    it.planned = 0;
     queue_items[core].push_back(it);
   endtask
 
@@ -821,7 +833,7 @@ module yuma_plu_tb;
   endtask
 
   // ready can rise no earlier than 277 cycles after rst_n: 4 to release, 1 to the slices, 256 clears, 16 credits
-  task automatic wait_ports_open();
+  task automatic wait_ports_open(int earliest = 277);
     int start;
     int wait_cycles;
     start = cycle;
@@ -835,8 +847,9 @@ module yuma_plu_tb;
     end
     wait_cycles = ready_rise_cycle - main_rise_cycle;
     $display("request ports ready %0d cycles after rst_n rose", wait_cycles);
-    if (wait_cycles < 277 || wait_cycles > 300)
-      miss($sformatf("request ports ready %0d cycles after rst_n rose, expected 277 to 300", wait_cycles));
+    if (wait_cycles < earliest || wait_cycles > earliest + 23)
+      miss($sformatf("request ports ready %0d cycles after rst_n rose, expected %0d to %0d", wait_cycles, earliest,
+                     earliest + 23));
     judge_ready_rule = 1;
   endtask
 
@@ -887,6 +900,7 @@ module yuma_plu_tb;
     if (odd_percent > 0 && traffic.chance(5))
       x = (x + 64 * (1 + traffic.below(3))) & 2047;
     it.parked = 0;
+    it.planned = 0;
     it.not_before = cycle + 1;
     roll = traffic.below(100);
     if (roll < odd_percent / 3) begin
@@ -1285,10 +1299,18 @@ module yuma_plu_tb;
     $display("FIGURE hot_bank_stall_pct %s", rate_text(stalled * 100, offered));
     wait_quiet();
     check_registers("after the hot bank");
+
+    full_queues();
+    check_registers("after full queues");
+    max_cycles = 45000;
+    pool_churn(2000, 4);
+    pool_walk();
+    check_registers("after the pool churn");
   endtask
 
   // rst_n alone in mid-traffic, a request presented for the first cycle of ready
   task automatic run_main_reset();
+    int accepted;
     int done;
     logic [31:0] data;
     logic [31:0] expected;
@@ -1341,6 +1363,42 @@ module yuma_plu_tb;
     wait_quiet();
     set_auto_release(0);
     check_registers("after traffic following the main reset");
+
+    // test mode passes each reset pin straight to the two registers behind its synchronizer, and opens axi_clk
+    axi_judge = 0;
+    test_mode = 1;
+    step(4);
+    if (!s_axi_arready)
+      miss("AXI slave not ready in test mode");
+    axi_rst_n_pin = 0;
+    step(4);
+    if (s_axi_arready || s_axi_awready || s_axi_wready)
+      miss("AXI slave ready in an AXI reset in test mode");
+    if (req_ready !== '1)
+      miss($sformatf("request ports not ready in an AXI reset in test mode (ready %b)", req_ready));
+    axi_rst_n_pin = 1;
+    step(6);
+    if (!s_axi_arready)
+      miss("AXI slave not ready after an AXI reset in test mode");
+    rst_n_pin = 0;
+    step(4);
+    if (req_ready !== '0)
+      miss($sformatf("request ports ready in a main reset in test mode (ready %b)", req_ready));
+    step(4);
+    rst_n_pin = 1;
+    step(1);
+    main_rise_cycle = cycle;
+    forget_cores();
+    // two plain registers instead of the synchronizer, so the wait is two cycles shorter
+    wait_ports_open(275);
+    test_mode = 0;
+    step(4);
+    axi_judge = 1;
+    send_one(1, OP_ACQUIRE, 3, 4, 15, 5, 5, accepted);
+    wait_granted(1, 5, 20);
+    send(1, OP_RELEASE, 3, 4, 15, 0, 5);
+    wait_quiet();
+    check_registers("after resets in test mode");
   endtask
 
   // axi_rst_n alone in mid-traffic, an access in the first AXI cycle after it
@@ -1634,6 +1692,14 @@ module yuma_plu_tb;
       pool_short_expected = 0;
       check_registers("after clearing POOL_SHORT");
     end
+
+    // the same across many quads of one bank, and a held acquire against its own port
+    pool_short_many();
+    pool_short_hold();
+    axi_write(ADDR_STATUS, 32'h1);
+    status_expected = 0;
+    pool_short_expected = 0;
+    check_registers("after clearing POOL_SHORT again");
   endtask
 
   // more than SLICE_QUEUE_DEPTH requests that bypass the queue of one slice
@@ -1663,6 +1729,7 @@ module yuma_plu_tb;
     wait_quiet();
     check_bypass_grants(100, 24);
     expect_ready_high = 0;
+    separate_words();
     check_registers("after bypassed requests");
   endtask
 
@@ -1740,6 +1807,10 @@ module yuma_plu_tb;
         miss($sformatf("port %0d took %0d of %0d requests under rotation", c, accepts[c], total_accepts()));
     wait_quiet();
     check_registers("after arbitration");
+
+    wake_storm(0);
+    wake_storm(3);
+    check_registers("after the wake storms");
   endtask
 
   // ORIGIN rewritten while locks are held and waiters parked
@@ -1783,6 +1854,564 @@ module yuma_plu_tb;
     wait_quiet();
     set_auto_release(0);
     check_registers("after the origin moved");
+  endtask
+
+  // waits for count wakes of one fragment after a cycle and checks their masks in arrival order, first in the low nibble
+  task automatic expect_wakes(int core, int tag, int after_cycle, logic [15:0] masks, int count, int limit, string what);
+    int start;
+    int seen;
+    logic [15:0] got;
+    start = cycle;
+    /*verilator unroll_disable*/
+    forever begin
+      seen = 0;
+      got = '0;
+      foreach (wake_events[i])
+        if (wake_events[i].core == core && int'(wake_events[i].wake.tag) == tag && wake_events[i].cycle > after_cycle) begin
+          if (seen < 4)
+            got[4*seen +: 4] = wake_events[i].wake.mask;
+          seen++;
+        end
+      if (seen >= count)
+        break;
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: core %0d tag %0d had %0d of %0d wakes after %0d cycles", what, core, tag, seen, count, limit));
+        return;
+      end
+      step();
+    end
+    if (seen != count || got != masks)
+      miss($sformatf("%s: core %0d tag %0d wakes %h (%0d), expected %h (%0d), first nibble first", what, core, tag,
+                     got, seen, masks, count));
+  endtask
+
+  // polls POOL_SHORT_BANKS until the bank's bit is set
+  task automatic wait_pool_short(int bank, int limit);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    axi_read(ADDR_POOL_SHORT_BANKS, data);
+    /*verilator unroll_disable*/
+    while (!data[bank]) begin
+      if (cycle - start > limit) begin
+        miss($sformatf("bank %0d not short of waiter entries within %0d cycles", bank, limit));
+        return;
+      end
+      step(20);
+      axi_read(ADDR_POOL_SHORT_BANKS, data);
+    end
+    status_expected[0] = 1'b1;
+    pool_short_expected[bank] = 1'b1;
+  endtask
+
+  // core 1 parks on 90 quads that core 0 holds in bank 0, far past the 8-acquire rule
+  task automatic pool_short_many();
+    int accepted;
+    int woken;
+    int release_cycle;
+    int first_accepts;
+    int held_back;
+
+    // a quad in each bank of slice 0 with a waiter of core 3
+    send(2, OP_ACQUIRE, quad_x_of(0, 200), quad_y_of(0, 200), 15, 1, 900);
+    send(2, OP_ACQUIRE, quad_x_of(1, 200), quad_y_of(1, 200), 15, 1, 901);
+    wait_sent();
+    wait_granted(2, 900);
+    wait_granted(2, 901);
+    send(3, OP_ACQUIRE, quad_x_of(0, 200), quad_y_of(0, 200), 1, 2, 910);
+    send(3, OP_ACQUIRE, quad_x_of(1, 200), quad_y_of(1, 200), 1, 2, 911);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 90; k++)
+      send(0, OP_ACQUIRE, quad_x_of(0, k), quad_y_of(0, k), 15, k, 200 + k);
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 90; k++)
+      wait_granted(0, 200 + k);
+
+    // each park opens four lists of two entries, so the 33rd acquire finds the pool short
+    obey_rule[1] = 0;
+    first_accepts = accepts[1];
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 90; k++)
+      send(1, OP_ACQUIRE, quad_x_of(0, k), quad_y_of(0, k), 15, k, 300 + k);
+    wait_pool_short(0, 800);
+    axi_expect(ADDR_STATUS, status_expected, "bank 0 short");
+    axi_expect(ADDR_POOL_SHORT_BANKS, pool_short_expected, "bank 0 short");
+
+    // 32 parked, one held, 14 on queue credits and two in the skid buffer
+    step(40);
+    held_back = accepts[1] - first_accepts;
+    $display("short pool: core 1 took %0d of its 90 acquires", held_back);
+    if (held_back < 33 || held_back > 49)
+      miss($sformatf("core 1 had %0d acquires taken while bank 0 was short, expected 33 to 49", held_back));
+
+    // releases of other ports still reach both banks of the slice
+    set_auto_release(1);
+    hold_max = 2;
+    send_one(2, OP_RELEASE, quad_x_of(1, 200), quad_y_of(1, 200), 15, 0, 901, release_cycle);
+    wait_wake(3, 911, release_cycle, woken, 1, 40);
+    send_one(2, OP_RELEASE, quad_x_of(0, 200), quad_y_of(0, 200), 15, 0, 900, release_cycle);
+    wait_wake(3, 910, release_cycle, woken, 1, 60);
+
+    // the owner's release is served while the acquire is held
+    send_one(0, OP_RELEASE, quad_x_of(0, 0), quad_y_of(0, 0), 15, 0, 200, release_cycle);
+    expect_wakes(1, 300, release_cycle, 16'h8421, 4, 60, "owner's release under a short pool");
+    /*verilator unroll_disable*/
+    for (int k = 1; k < 90; k++)
+      send(0, OP_RELEASE, quad_x_of(0, k), quad_y_of(0, k), 15, 0, 200 + k);
+    wait_quiet(6000);
+    set_auto_release(0);
+    obey_rule[1] = 1;
+    check_registers("after the pool of bank 0 ran short");
+  endtask
+
+  // a held acquire against later requests of its own port, in bank 3
+  task automatic pool_short_hold();
+    int accepted;
+    int release_cycle;
+    int held_cycle;
+    int s;
+    int h;
+    int t;
+    s = 255;
+    h = 64;
+    t = 230;
+
+    // core 3 owns 31 quads and two pixels of quad h, core 2 one pixel of h and two of s, core 0 waits on s
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++)
+      send(3, OP_ACQUIRE, quad_x_of(3, i), quad_y_of(3, i), 15, i, 400 + i);
+    send(3, OP_ACQUIRE, quad_x_of(3, h), quad_y_of(3, h), 6, 0, 450);
+    send(2, OP_ACQUIRE, quad_x_of(3, h), quad_y_of(3, h), 1, 0, 460);
+    send(2, OP_ACQUIRE, quad_x_of(3, s), quad_y_of(3, s), 3, 0, 461);
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++)
+      wait_granted(3, 400 + i);
+    wait_granted(3, 450);
+    wait_granted(2, 460);
+    wait_granted(2, 461);
+    send_one(0, OP_ACQUIRE, quad_x_of(3, s), quad_y_of(3, s), 3, 7, 470, accepted);
+
+    // 4 + 31 x 8 entries taken, then an acquire that needs 6
+    obey_rule[2] = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++)
+      send(2, OP_ACQUIRE, quad_x_of(3, i), quad_y_of(3, i), 15, i, 500 + i);
+    wait_sent();
+    send_one(2, OP_ACQUIRE, quad_x_of(3, h), quad_y_of(3, h), 15, 9, 540, held_cycle);
+    wait_pool_short(3, 800);
+    set_auto_release(1);
+    hold_max = 2;
+
+    // a release of the held quad waits, releases of other quads pass from every place in the queue
+    send(2, OP_RELEASE, quad_x_of(3, h), quad_y_of(3, h), 1, 0, 460);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 13; j++) begin
+      int word;
+      word = t ^ (1 << ((j + 7) % 8)) ^ (j >= 8 ? 1 << ((j + 4) % 8) : 0);
+      send(2, OP_RELEASE, quad_x_of(3, t), quad_y_of(3, t), 1, 0, 1000);
+      send(2, OP_ACQUIRE, quad_x_of(3, word), quad_y_of(3, word), 15, j, 541 + j);
+    end
+    send(2, OP_RELEASE, quad_x_of(3, t), quad_y_of(3, t), 1, 0, 1000);
+    wait_sent();
+    step(30);
+    axi_expect(ADDR_NONOWNER_RELEASES, model.nonowner_releases, "releases that own nothing, passing a held acquire");
+    send_one(2, OP_RELEASE, quad_x_of(3, s), quad_y_of(3, s), 3, 0, 461, release_cycle);
+    expect_wakes(0, 470, release_cycle, 16'h0021, 2, 60, "release passing a held acquire of its own port");
+    expect_wakes(2, 540, held_cycle, 16'h0018, 2, 100, "held acquire, then the release of its quad queued behind it");
+
+    send_one(3, OP_RELEASE, quad_x_of(3, h), quad_y_of(3, h), 6, 0, 450, release_cycle);
+    expect_wakes(2, 540, release_cycle, 16'h0042, 2, 60, "held acquire after the owner's release");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++)
+      send(3, OP_RELEASE, quad_x_of(3, i), quad_y_of(3, i), 15, 0, 400 + i);
+    wait_quiet(4000);
+    set_auto_release(0);
+    obey_rule[2] = 1;
+    check_registers("after the pool of bank 3 ran short");
+  endtask
+
+  // every slice wakes one core at once, so the slice wake buffers fill and wait for credits
+  task automatic wake_storm(int target);
+    int storm_start;
+    int first_wake;
+    int last_wake;
+    int count;
+
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++)
+        send((target + 1 + (b + q) % 3) % 4, OP_ACQUIRE, quad_x_of(b, 40 + 50 * q + b), quad_y_of(b, 40 + 50 * q + b),
+             15, q, 600 + 4 * b + q);
+    end
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++)
+        wait_granted((target + 1 + (b + q) % 3) % 4, 600 + 4 * b + q);
+    end
+
+    obey_rule[target] = 0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++)
+        send(target, OP_ACQUIRE, quad_x_of(b, 40 + 50 * q + b), quad_y_of(b, 40 + 50 * q + b), 15, b, 700 + 4 * b + q);
+    end
+    wait_sent();
+    step(60);
+
+    // releases come in pairs, one for each bank of a slice, so both banks fill the slice buffer together
+    storm_start = cycle;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4 * NUM_BANKS; i++) begin
+      int b;
+      int q;
+      b = 2 * (i / 8) + i % 2;
+      q = (i / 2) % 4;
+      send((target + 1 + (b + q) % 3) % 4, OP_RELEASE, quad_x_of(b, 40 + 50 * q + b), quad_y_of(b, 40 + 50 * q + b),
+           15, 0, 600 + 4 * b + q);
+    end
+    /*verilator unroll_disable*/
+    do begin
+      step();
+      count = 0;
+      first_wake = NO_CYCLE;
+      foreach (wake_events[i])
+        if (wake_events[i].core == target && wake_events[i].cycle > storm_start) begin
+          if (count == 0)
+            first_wake = wake_events[i].cycle;
+          last_wake = wake_events[i].cycle;
+          count++;
+        end
+    end while (count < 4 * 4 * NUM_BANKS && cycle - storm_start < 800);
+    $display("wake storm: %0d wakes to core %0d from cycle %0d to %0d", count, target, first_wake, last_wake);
+
+    // one release's wakes leave one slice in pixel order
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++)
+        expect_wakes(target, 700 + 4 * b + q, storm_start, 16'h8421, 4, 0, "wake storm");
+    end
+
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 4; q++)
+        send(target, OP_RELEASE, quad_x_of(b, 40 + 50 * q + b), quad_y_of(b, 40 + 50 * q + b), 15, 0, 700 + 4 * b + q);
+    end
+    wait_quiet();
+    obey_rule[target] = 1;
+  endtask
+
+  // releases that each wake four waiters, and releases that own nothing, one slice at a time, so the queue fills
+  // with both banks taking from it and the last credits go to releases
+  task automatic full_queues();
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 8; q++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        send(0, OP_ACQUIRE, quad_x_of(b, 9 + 29 * q), quad_y_of(b, 9 + 29 * q), 15, q, 8 * b + q);
+    end
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8 * NUM_BANKS; i++)
+      wait_granted(0, i);
+    obey_rule[1] = 0;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 8; q++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        send(1, OP_ACQUIRE, quad_x_of(b, 9 + 29 * q), quad_y_of(b, 9 + 29 * q), 15, q, 8 * b + q);
+    end
+    wait_sent();
+    step(100);
+
+    auto_release[1] = 1;
+    hold_max = 3;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++)
+        send(0, OP_RELEASE, quad_x_of(2 * s + k % 2, 9 + 29 * (k / 2)), quad_y_of(2 * s + k % 2, 9 + 29 * (k / 2)), 15, 0,
+             8 * (2 * s + k % 2) + k / 2);
+      /*verilator unroll_disable*/
+      for (int c = 2; c < NUM_CORES; c++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 8; k++)
+          send(c, OP_RELEASE, quad_x_of(2 * s + k % 2, 250), quad_y_of(2 * s + k % 2, 250), 15, 0, 1000);
+      end
+    end
+    wait_quiet(4000);
+    auto_release[1] = 0;
+    obey_rule[1] = 1;
+  endtask
+
+  // a full pool reused in turn: 64 pixels with an owner and three waiters fill the 256 entries, and a step hands a
+  // pixel on three times and parks the three other cores again, so that each allocation but the last of a step is
+  // written at once
+  localparam int WALK_SLOTS = 64;
+  localparam int WALK_BANKS = 8;
+
+  // one bank of each slice, banks 0 and 1 of a slice in turn
+  function automatic int walk_bank(int w);
+    return 2 * w + w % 2;
+  endfunction
+
+  function automatic int walk_x(int bank, int slot);
+    return quad_x_of(bank, 100 + slot / 4);
+  endfunction
+
+  function automatic int walk_y(int bank, int slot);
+    return quad_y_of(bank, 100 + slot / 4);
+  endfunction
+
+  function automatic bit still_waiting(int core, int tag);
+    foreach (model.open_records[model.owner_of(core, tag)][j])
+      if (model.records[model.open_records[model.owner_of(core, tag)][j]].pending != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // cores other than the last owner that hold the pixel now, with the last such core
+  function automatic int new_owners(int last_owner, int tag, output int core);
+    int count;
+    count = 0;
+    core = -1;
+    for (int c = 0; c < NUM_CORES; c++)
+      if (c != last_owner && model.open_records[model.owner_of(c, tag)].size() > 0 && !still_waiting(c, tag)) begin
+        count++;
+        core = c;
+      end
+    return count;
+  endfunction
+
+  task automatic pool_walk();
+    int owner [WALK_BANKS][WALK_SLOTS];
+    int last_waiters [WALK_BANKS][3];
+    int last_parker [WALK_BANKS];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 0;
+
+    // core 0 owns every pixel, and cores 1 to 3 wait for it in turn
+    /*verilator unroll_disable*/
+    for (int n = 0; n < NUM_CORES; n++) begin
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j++) begin
+          owner[w][j] = 0;
+          send(n, OP_ACQUIRE, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), 1 << (j % 4), j, 100 + 100 * w + j);
+        end
+      end
+      wait_sent();
+      step(20);
+    end
+    /*verilator unroll_disable*/
+    for (int w = 0; w < WALK_BANKS; w++)
+      last_waiters[w] = '{1, 2, 3};
+
+    /*verilator unroll_disable*/
+    for (int batch = 0; batch < 40; batch++) begin
+      bit chosen [WALK_BANKS][WALK_SLOTS];
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS - 1; j++)
+          chosen[w][j] = traffic.chance(20);
+        chosen[w][WALK_SLOTS - 1] = 0;
+      end
+
+      // the last pixel takes the last entry of each step as its spare, and the next step's park writes it, so a
+      // wrong last allocation overwrites a live entry
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++)
+        send(owner[w][WALK_SLOTS - 1], OP_RELEASE, walk_x(walk_bank(w), WALK_SLOTS - 1),
+             walk_y(walk_bank(w), WALK_SLOTS - 1), 8, 0, 163 + 100 * w);
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        wait_granted(last_waiters[w][0], 163 + 100 * w);
+        if (!still_waiting(last_waiters[w][1], 163 + 100 * w) || !still_waiting(last_waiters[w][2], 163 + 100 * w))
+          miss($sformatf("pool walk: bank %0d last pixel not handed to its oldest waiter alone", walk_bank(w)));
+        last_parker[w] = owner[w][WALK_SLOTS - 1];
+        owner[w][WALK_SLOTS - 1] = last_waiters[w][0];
+        last_waiters[w] = '{last_waiters[w][1], last_waiters[w][2], last_parker[w]};
+      end
+
+      // the pixel goes to exactly one waiter at a time, three times over
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 3; n++) begin
+        /*verilator unroll_disable*/
+        for (int w = 0; w < WALK_BANKS; w++) begin
+          /*verilator unroll_disable*/
+          for (int j = 0; j < WALK_SLOTS; j++)
+            if (chosen[w][j])
+              send(owner[w][j], OP_RELEASE, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), 1 << (j % 4), 0,
+                   100 + 100 * w + j);
+        end
+        /*verilator unroll_disable*/
+        for (int w = 0; w < WALK_BANKS; w++) begin
+          /*verilator unroll_disable*/
+          for (int j = 0; j < WALK_SLOTS; j++) begin
+            int start;
+            int tag;
+            int woken;
+            int granted;
+            if (!chosen[w][j])
+              continue;
+            start = cycle;
+            tag = 100 + 100 * w + j;
+            woken = new_owners(owner[w][j], tag, granted);
+            /*verilator unroll_disable*/
+            while (woken == 0 && cycle - start < 200) begin
+              step();
+              woken = new_owners(owner[w][j], tag, granted);
+            end
+            if (woken != 1)
+              miss($sformatf("pool walk: bank %0d pixel slot %0d handed to %0d waiters", walk_bank(w), j, woken));
+            else
+              owner[w][j] = granted;
+          end
+        end
+      end
+
+      // the three other cores park again, in any order
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j++) begin
+          if (!chosen[w][j])
+            continue;
+          /*verilator unroll_disable*/
+          for (int c = 0; c < NUM_CORES; c++)
+            if (c != owner[w][j])
+              send(c, OP_ACQUIRE, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), 1 << (j % 4), batch, 100 + 100 * w + j,
+                   traffic.below(3));
+        end
+      end
+      wait_sent();
+      step(12);
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++)
+        send(last_parker[w], OP_ACQUIRE, walk_x(walk_bank(w), WALK_SLOTS - 1), walk_y(walk_bank(w), WALK_SLOTS - 1), 8,
+             batch, 163 + 100 * w);
+      wait_sent();
+      step(12);
+    end
+
+    set_auto_release(1);
+    hold_max = 2;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < WALK_BANKS; w++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < WALK_SLOTS; j++)
+        send(owner[w][j], OP_RELEASE, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), 1 << (j % 4), 0, 100 + 100 * w + j);
+    end
+    wait_quiet(4000);
+    set_auto_release(0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 1;
+  endtask
+
+  // parking acquires on a few quads of every bank, held under each bank's 256 waiter entries
+  function automatic void churn_request(int core, int quads);
+    item_t it;
+    int bank;
+    int slot;
+    int address;
+    int x;
+    int y;
+    int mask;
+    int need;
+    int tag;
+    bank = traffic.below(NUM_BANKS);
+    slot = traffic.chance(50) ? traffic.below(3) : traffic.below(quads);
+    address = (37 * slot + 5 * bank) % 256;
+    x = quad_x_of(bank, address);
+    y = quad_y_of(bank, address);
+    mask = 1 + traffic.below(15);
+    need = 0;
+    for (int i = 0; i < 4; i++)
+      if (mask[i])
+        need += model.waiting[pixel_key(x, y, i)].size() == 0 ? 2 : 1;
+    if (model.pool_bound[bank] + pool_planned[bank] + need > 256)
+      return;
+    tag = free_tag(core, 0, 1024);
+    if (tag < 0)
+      return;
+    it.req = make_request(OP_ACQUIRE, x, y, mask, traffic.below(1024), tag);
+    it.not_before = cycle + 1;
+    it.parked = 0;
+    it.planned = need;
+    pool_planned[bank] += need;
+    tag_queued[core][tag]++;
+    queue_items[core].push_back(it);
+  endfunction
+
+  task automatic pool_churn(int cycles, int quads);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 0;
+    set_auto_release(1);
+    hold_max = 40;
+    /*verilator unroll_disable*/
+    repeat (cycles) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < NUM_CORES; c++)
+        if (queue_items[c].size() == 0)
+          churn_request(c, quads);
+      step();
+    end
+    wait_quiet(6000);
+    $display("pool churn: %0d wakes, %0d of them for parked pixels", model.wakes, model.later_wakes);
+    set_auto_release(0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 1;
+  endtask
+
+  // a held word never delays the words one address bit away, which must bypass and be granted in 8 cycles
+  task automatic separate_words();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      int first_tag;
+      base = round == 0 ? 0 : 255;
+      first_tag = 300 + 200 * round;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        send(0, OP_ACQUIRE, quad_x_of(b, base), quad_y_of(b, base), 15, b, 200 + 16 * round + b);
+      wait_sent();
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        wait_granted(0, 200 + 16 * round + b);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        /*verilator unroll_disable*/
+        for (int b = 0; b < NUM_BANKS; b++)
+          send(1, OP_ACQUIRE, quad_x_of(b, base ^ (1 << k)), quad_y_of(b, base ^ (1 << k)), 15, k, first_tag + 16 * k + b);
+      end
+      wait_sent();
+      step(12);
+      check_bypass_grants(first_tag, 8 * NUM_BANKS);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        /*verilator unroll_disable*/
+        for (int b = 0; b < NUM_BANKS; b++)
+          send(1, OP_RELEASE, quad_x_of(b, base ^ (1 << k)), quad_y_of(b, base ^ (1 << k)), 15, 0, first_tag + 16 * k + b);
+      end
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        send(0, OP_RELEASE, quad_x_of(b, base), quad_y_of(b, base), 15, 0, 200 + 16 * round + b);
+      wait_quiet();
+    end
   endtask
 
   initial begin
