@@ -144,12 +144,16 @@ add_pdn_stripe -grid core -layer M9 -width $upper_strap_width \
   -spacing $upper_strap_spacing -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch
+# The stacks between M5 and M8 keep M6 and M7 at their least width: pads as
+# tall as the M8 straps break the deck's largest width of M6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch \
+  -min_width_layers {M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [list $slice_halo $slice_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $upper_cut_pitch \
+  -min_width_layers {M6 M7}
 pdngen
 
 # slice scan outputs
