@@ -88,12 +88,12 @@ spare time.
 
 The budgets below were set in this way from the preceding layout, and the
 current layout was made with them. Its windows contain every budget except
-that of the wake link, which is an open miss (see Wake). Each table gives the
-margin on both sides, which is the budget less the worst outside part and the
-window's upper end less the budget. A negative margin means that the budget
-does not hold in every placement.
+those of the wake link and the events, which are open misses (see Wake and
+Events). Each table gives the margin on both sides, which is the budget less
+the worst outside part and the window's upper end less the budget. A negative
+margin means that the budget does not hold in every placement.
 
-The clock offsets lie between 23 and 36 ps, with the 5% derates of the clock
+The clock offsets lie between 23 and 34 ps, with the 5% derates of the clock
 paths included, under the 50 ps that half the 100 ps skew limit allows
 around the tree's mean. The top path grows with the distance between the top
 station and the pin, and a line fitted to it over the eight placements shows
@@ -114,21 +114,21 @@ Request
 ========================================================= ====================
 Item                                                      Value
 ========================================================= ====================
-worst placement                                           ``u_slice6``
-distance from the link register to the pin                260 um
-top path at that distance                                 712 ps
-link register clock to output                             96 ps
-clock offset                                              31 ps
-**outside part**                                          **838 ps**
-inside part, worst of the eight (``u_slice7``)            243 ps
-window for the budget                                     838 to 967 ps
+worst placement                                           ``u_slice3``
+distance from the link register to the pin                395 um
+top path at that distance                                 703 ps
+link register clock to output                             104 ps
+clock offset                                              32 ps
+**outside part**                                          **839 ps**
+inside part, worst of the eight (``u_slice2``)            242 ps
+window for the budget                                     839 to 968 ps
 **budget**                                                **930 ps**
 budget in the slice's constraints now                     930 ps
-margin to the outside part                                92 ps
-margin to the inside part                                 37 ps
-top path fitted over the eight placements                 221 ps + 1.41 ps/um
-worst flat setup slack, slow corner                       +148 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +38 ps, ``u_slice0``
+margin to the outside part                                91 ps
+margin to the inside part                                 38 ps
+top path fitted over the eight placements                 226 ps + 1.41 ps/um
+worst flat setup slack, slow corner                       +174 ps, ``u_slice7``
+worst flat hold slack, fast corner                        +37 ps, ``u_slice0``
 ========================================================= ====================
 
 The slice input register takes ``req_data`` in every cycle and is qualified
@@ -136,8 +136,8 @@ by ``in_valid``, so ``req_valid`` drives no enable across it. Most of its bits
 stand along the west edge and the rest along the south edge, up to 83 um
 inside the slice.
 
-The eastern ``u_slice7`` follows the worst placement within 6 ps, with
-832 ps.
+The western ``u_slice1`` follows the worst placement within 6 ps, with
+833 ps, and the eastern ``u_slice7`` has 828 ps.
 
 
 Wake
@@ -148,19 +148,19 @@ Item                                                      Value
 ========================================================= =====================
 worst placement                                           ``u_slice7``
 distance from the pin to the top wake buffer              380 um
-top path at that distance                                 717 ps
-wake buffer setup                                         31 ps
-clock offset                                              25 ps
-**outside part**                                          **773 ps**
-inside part, worst of the eight (``u_slice6``)            306 ps
-window for the budget                                     773 to 904 ps
+top path at that distance                                 752 ps
+wake buffer setup                                         30 ps
+clock offset                                              24 ps
+**outside part**                                          **806 ps**
+inside part, worst of the eight (``u_slice0``)            303 ps
+window for the budget                                     806 to 907 ps
 **budget**                                                **760 ps**
 budget in the slice's constraints now                     760 ps
-margin to the outside part                                -13 ps
-margin to the inside part                                 144 ps
-top path fitted over the eight placements                 356 ps + 1.10 ps/um
-worst flat setup slack, slow corner                       +161 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +91 ps, ``u_slice0``
+margin to the outside part                                -46 ps
+margin to the inside part                                 147 ps
+top path fitted over the eight placements                 364 ps + 1.17 ps/um
+worst flat setup slack, slow corner                       +153 ps, ``u_slice7``
+worst flat hold slack, fast corner                        +96 ps, ``u_slice4``
 ========================================================= =====================
 
 The top wake buffer writes its free entry in every cycle in which it is not
@@ -168,14 +168,14 @@ full, and ``wake_valid`` moves only the write index and the count. The link
 therefore drives no enable of the buffer's 104 flops.
 
 The wake budget does not hold in every placement, and this miss is open. The
-outside part of ``u_slice7`` is 13 ps over the budget. It is the only
-instance over it, and ``u_slice6`` comes within 1 ps at 759 ps. The flat
-timing still meets setup on this link, because the slice's inside part
-leaves room in the cycle. A budget of 840 ps would sit in the middle of the
-window. A new budget means closing the slice again and laying out the top
-again with it. That rerun was started but is not finished, because the
-top's detailed route did not clear its last few violations in the time
-available, so the views described here keep the budget of 760 ps.
+outside part of ``u_slice7`` is 46 ps over the budget, and three more
+instances are over it, ``u_slice2`` with 780 ps, ``u_slice3`` with 772 ps and
+``u_slice1`` with 766 ps, while ``u_slice6`` stays under it with 749 ps. The
+flat timing still meets setup on this link, because the slice's inside part
+leaves room in the cycle. A budget of 860 ps would sit in the middle of the
+window (806 to 907 ps). A new budget means closing the slice again and laying
+out the top again with it. That was not done in this run, so the views
+described here keep the budget of 760 ps.
 
 
 Wake credit
@@ -184,21 +184,21 @@ Wake credit
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice3``
-distance from the credit register to the pin              376 um
-top path at that distance                                 563 ps
-credit register clock to output                           95 ps
-clock offset                                              36 ps
-**outside part**                                          **694 ps**
-inside part, worst of the eight (``u_slice7``)            327 ps
-window for the budget                                     694 to 883 ps
+worst placement                                           ``u_slice7``
+distance from the credit register to the pin              360 um
+top path at that distance                                 547 ps
+credit register clock to output                           108 ps
+clock offset                                              33 ps
+**outside part**                                          **688 ps**
+inside part, worst of the eight (``u_slice0``)            326 ps
+window for the budget                                     688 to 884 ps
 **budget**                                                **820 ps**
 budget in the slice's constraints now                     820 ps
-margin to the outside part                                126 ps
-margin to the inside part                                 63 ps
-top path fitted over the eight placements                 100 ps + 1.16 ps/um
-worst flat setup slack, slow corner                       +205 ps, ``u_slice3``
-worst flat hold slack, fast corner                        +71 ps, ``u_slice4``
+margin to the outside part                                132 ps
+margin to the inside part                                 64 ps
+top path fitted over the eight placements                 64 ps + 1.39 ps/um
+worst flat setup slack, slow corner                       +206 ps, ``u_slice7``
+worst flat hold slack, fast corner                        +65 ps, ``u_slice4``
 ========================================================= =====================
 
 
@@ -208,26 +208,26 @@ Request credit
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice7``
-distance from the pin to the credit register's input gate 352 um
-top path at that distance                                 719 ps
-credit register setup                                     35 ps
-clock offset                                              25 ps
-**outside part**                                          **779 ps**
-inside part, worst of the eight (``u_slice2``)            245 ps
-window for the budget                                     779 to 965 ps
+worst placement                                           ``u_slice6``
+distance from the pin to the credit register's input gate 235 um
+top path at that distance                                 703 ps
+credit register setup                                     30 ps
+clock offset                                              26 ps
+**outside part**                                          **759 ps**
+inside part, worst of the eight (``u_slice3``)            247 ps
+window for the budget                                     759 to 963 ps
 **budget**                                                **890 ps**
 budget in the slice's constraints now                     890 ps
-margin to the outside part                                111 ps
-margin to the inside part                                 75 ps
-top path fitted over the eight placements                 79 ps + 1.91 ps/um
-worst flat setup slack, slow corner                       +193 ps, ``u_slice7``
+margin to the outside part                                131 ps
+margin to the inside part                                 73 ps
+top path fitted over the eight placements                 58 ps + 1.62 ps/um
+worst flat setup slack, slow corner                       +208 ps, ``u_slice6``
 worst flat hold slack, fast corner                        +100 ps, ``u_slice0``
 ========================================================= =====================
 
 The distance is measured to the gate in front of the credit register, which
 stands near the port block's east edge level with the pin. The register itself
-is 29 um farther from the pin of ``u_slice7``.
+is 3 um farther from the pin of ``u_slice6``.
 
 
 Events
@@ -236,29 +236,37 @@ Events
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice2``
-distance from the pin to the event register               284 um
-top path at that distance                                 706 ps
+worst placement                                           ``u_slice6``
+distance from the pin to the event register               364 um
+top path at that distance                                 748 ps
 event register setup                                      43 ps
-clock offset                                              29 ps
-**outside part**                                          **778 ps**
-inside part, worst of the eight (``u_slice0``)            307 ps
-window for the budget                                     778 to 903 ps
+clock offset                                              30 ps
+**outside part**                                          **821 ps**
+inside part, worst of the eight (``u_slice0``)            305 ps
+window for the budget                                     821 to 905 ps
 **budget**                                                **820 ps**
 budget in the slice's constraints now                     820 ps
-margin to the outside part                                42 ps
-margin to the inside part                                 83 ps
-top path fitted over the eight placements                 403 ps + 0.62 ps/um
-worst flat setup slack, slow corner                       +209 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +63 ps, ``u_slice4``
+margin to the outside part                                -1 ps
+margin to the inside part                                 85 ps
+top path fitted over the eight placements                 412 ps + 0.64 ps/um
+worst flat setup slack, slow corner                       +180 ps, ``u_slice6``
+worst flat hold slack, fast corner                        +87 ps, ``u_slice4``
 ========================================================= =====================
 
-A near placement comes within 6 ps of the worst, with 772 ps for
-``u_slice4``. The pool-short registers of every slice stand at the south end
-of the port block, between 28 and 34 um above the die's south edge, so the
-pool-short bits of ``u_slice4`` run from its pins at 159 and 161 um down to
-33 um, and their repeaters stand as far east as channel 1. The fitted line
-therefore says little about the wire of this group.
+The events budget does not hold in every placement either, and this miss is
+open. The outside part of ``u_slice6`` is 1 ps over the budget. It is the only
+instance over it, and the next is ``u_slice2`` with 745 ps. The flat timing
+still meets setup on this link, because the slice's inside part leaves room in
+the cycle. A budget of 860 ps would sit in the middle of the window (821 to
+905 ps). As for the wake link, a new budget means closing the slice and laying
+out the top again, which was not done in this run, so the views keep the
+budget of 820 ps.
+
+The worst bit is a pool-short bit. The pool-short registers of every slice
+stand at the south end of the port block, between 28 and 34 um above the
+die's south edge, so the pool-short bits of ``u_slice6`` run from its pins
+at 159 and 161 um down to 29 and 31 um. The fitted line therefore says
+little about the wire of this group.
 
 
 Reset
@@ -269,19 +277,19 @@ Item                                                      Value
 ========================================================= =====================
 worst placement                                           ``u_slice6``
 distance from the reset register to the pin               318 um
-top path at that distance                                 437 ps
-reset register clock to output                            98 ps
-clock offset                                              35 ps
-**outside part**                                          **571 ps**
-inside part, worst of the eight (``u_slice0``)            432 ps
-window for the budget                                     571 to 778 ps
+top path at that distance                                 440 ps
+reset register clock to output                            103 ps
+clock offset                                              33 ps
+**outside part**                                          **576 ps**
+inside part, worst of the eight (``u_slice5``)            432 ps
+window for the budget                                     576 to 778 ps
 **budget**                                                **680 ps**
 budget in the slice's constraints now                     680 ps
-margin to the outside part                                109 ps
+margin to the outside part                                104 ps
 margin to the inside part                                 98 ps
-top path fitted over the eight placements                 237 ps + 0.29 ps/um
-worst flat setup slack, slow corner                       +210 ps, ``u_slice6``
-worst flat hold slack, fast corner                        +102 ps, ``u_slice4``
+top path fitted over the eight placements                 235 ps + 0.34 ps/um
+worst flat setup slack, slow corner                       +203 ps, ``u_slice6``
+worst flat hold slack, fast corner                        +96 ps, ``u_slice0``
 ========================================================= =====================
 
 The inside part of the reset is the buffer tree that takes ``rst_n`` to every
@@ -295,8 +303,10 @@ The flat run measures, for every slice pin, the outside part of its worst
 late path, clock offset included, and the inside part of the same path. The
 tables give the worst of each group for each instance, in ps, at the slow
 corner. Every inside part is at most the 1,210 ps less the budget, and every
-outside part is at most the budget except the wake link's of ``u_slice7``
-(773 ps against 760 ps).
+outside part is at most the budget except those of the wake link for
+``u_slice1``, ``u_slice2``, ``u_slice3`` and ``u_slice7`` (up to 806 ps
+against 760 ps) and that of the events for ``u_slice6`` (821 ps against
+820 ps).
 
 Outside parts:
 
@@ -304,14 +314,14 @@ Outside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 316     416   219         120     331    332
-``u_slice1`` 803     737   449         203     555    492
-``u_slice2`` 788     753   616         636     778    450
-``u_slice3`` 812     737   694         751     727    490
-``u_slice4`` 262     276   196         119     772    316
-``u_slice5`` 564     664   445         573     582    500
-``u_slice6`` 838     759   529         669     656    571
-``u_slice7`` 832     773   525         779     713    425
+``u_slice0`` 306     427   203         118     353    317
+``u_slice1`` 833     766   447         213     657    564
+``u_slice2`` 806     780   558         703     745    367
+``u_slice3`` 839     772   688         651     680    449
+``u_slice4`` 262     292   186         169     722    354
+``u_slice5`` 602     680   396         142     549    498
+``u_slice6`` 803     749   557         759     821    576
+``u_slice7`` 828     806   688         509     684    544
 budget       930     760   820         890     820    680
 ============ ======= ===== =========== ======= ====== =====
 
@@ -321,14 +331,14 @@ Inside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 232     303   327         236     307    432
-``u_slice1`` 238     297   323         237     296    431
-``u_slice2`` 241     295   323         245     290    431
-``u_slice3`` 234     297   310         245     296    430
-``u_slice4`` 235     300   324         236     284    432
-``u_slice5`` 241     289   313         240     296    430
-``u_slice6`` 239     306   316         243     287    429
-``u_slice7`` 243     293   327         238     288    430
+``u_slice0`` 232     303   326         235     305    430
+``u_slice1`` 237     296   324         237     297    431
+``u_slice2`` 242     294   322         245     290    431
+``u_slice3`` 238     299   312         247     304    429
+``u_slice4`` 237     300   323         236     283    431
+``u_slice5`` 238     289   324         240     293    432
+``u_slice6`` 239     303   316         243     287    431
+``u_slice7`` 240     283   316         239     296    430
 1,210 less   280     450   390         320     390    530
 the budget
 ============ ======= ===== =========== ======= ====== =====
@@ -336,7 +346,7 @@ the budget
 At the fast corner every outside and inside part is smaller than at the slow
 corner. The minimum delays stay at 0. The flat hold slack of every group and
 instance is positive at both corners in both modes, and is least for the
-request link of ``u_slice0`` at the fast corner (+38 ps).
+request link of ``u_slice0`` at the fast corner (+37 ps).
 
 The figures are refreshed with the flat timing and bus plan commands
 (``make flat-timing bus-plan``).

@@ -51,11 +51,13 @@ The slice's link pins are on M4 at its west edge. The router's settings hold
 the nets at those pins to M6 and M7, so the links leave and reach the slices
 there and run over the slices on those layers. Between repeaters the router
 is free to use M2 to M7, and it drops to the lower layers where a repeater
-stands in a channel or in the port block. Over all link bits, 56% of the wire
-lies on M6 and M7 (38% and 18%), 18% on M4 and the rest on M2, M3 and M5. The
+stands in a channel or in the port block. Over all link bits, 57% of the wire
+lies on M6 and M7 (39% and 18%), 16% on M4 and the rest on M2, M3 and M5. The
 share of each link is given in the tables below. The steps inside the port
 block and the slice reset use M2 to M7 as the router chooses, and the slice
-itself routes on M2 to M5. M8 and M9 carry the top's supply grid.
+itself routes on M2 to M5. M8 and M9 carry the top's supply grid. The via
+stacks that join it to M5 keep M6 and M7 at their least width, to meet the
+design rules of those layers.
 
 
 Links and repeater sites
@@ -88,14 +90,14 @@ Slice        Row  Distance Repeaters Longest Port  Ch. 1 Ch. 2 Ch. 3 Clock  Sout
                   (um)     a bit     wire    block                   ch.    edge
                                      (um)
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
-``u_slice0`` MX   34       1 to 3    37      63    0     0     0     1      0     M2 7%, M3 26%, M4 23%, M5 23%, M6 16%, M7 5%
-``u_slice1`` MX   151      5 to 16   108     159   38    0     0     123    67    M2 13%, M3 7%, M4 20%, M5 7%, M6 32%, M7 21%
-``u_slice2`` MX   272      11 to 16  120     194   12    39    0     121    137   M2 14%, M3 7%, M4 20%, M5 8%, M6 30%, M7 20%
-``u_slice3`` MX   395      11 to 17  121     173   42    69    66    97     68    M2 10%, M3 5%, M4 12%, M5 6%, M6 50%, M7 16%
-``u_slice4`` R0   58       2 to 3    54      78    0     0     0     0      0     M2 3%, M3 21%, M4 3%, M5 47%, M6 6%, M7 20%
-``u_slice5`` R0   153      5 to 11   110     163   83    0     0     40     0     M2 7%, M3 9%, M4 7%, M5 12%, M6 47%, M7 17%
-``u_slice6`` R0   260      7 to 19   130     201   96    94    0     50     0     M2 4%, M3 10%, M4 8%, M5 12%, M6 46%, M7 21%
-``u_slice7`` R0   403      9 to 21   138     201   70    85    91    114    0     M2 5%, M3 7%, M4 7%, M5 12%, M6 49%, M7 19%
+``u_slice0`` MX   34       1 to 4    32      65    0     0     0     1      0     M2 8%, M3 23%, M4 23%, M5 26%, M6 15%, M7 5%
+``u_slice1`` MX   151      5 to 16   107     159   41    0     0     114    71    M2 16%, M3 7%, M4 18%, M5 6%, M6 32%, M7 21%
+``u_slice2`` MX   272      10 to 17  113     197   14    36    0     119    136   M2 17%, M3 7%, M4 19%, M5 8%, M6 29%, M7 20%
+``u_slice3`` MX   395      10 to 17  122     171   55    72    63    93     76    M2 9%, M3 5%, M4 10%, M5 7%, M6 52%, M7 17%
+``u_slice4`` R0   57       2 to 3    54      75    0     0     0     0      0     M2 3%, M3 21%, M4 3%, M5 48%, M6 7%, M7 18%
+``u_slice5`` R0   153      6 to 10   112     171   80    0     0     45     0     M2 7%, M3 8%, M4 7%, M5 13%, M6 47%, M7 17%
+``u_slice6`` R0   260      6 to 17   142     214   91    92    0     58     0     M2 6%, M3 12%, M4 7%, M5 14%, M6 41%, M7 20%
+``u_slice7`` R0   403      7 to 24   125     203   65    77    83    110    0     M2 4%, M3 7%, M4 6%, M5 9%, M6 52%, M7 21%
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
 
 Wake links (27 bits):
@@ -105,14 +107,14 @@ Slice        Row  Distance Repeaters Longest Port  Ch. 1 Ch. 2 Ch. 3 Clock  Sout
                   (um)     a bit     wire    block                   ch.    edge
                                      (um)
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
-``u_slice0`` MX   32       0 to 6    55      0     0     0     0     33     0     M6 52%, M7 46%
-``u_slice1`` MX   157      4 to 17   122     2     17    0     0     192    34    M2 20%, M3 5%, M4 24%, M5 4%, M6 29%, M7 17%
-``u_slice2`` MX   275      7 to 16   112     1     8     26    0     226    20    M2 23%, M3 4%, M4 31%, M5 3%, M6 27%, M7 12%
-``u_slice3`` MX   383      7 to 14   136     0     16    11    40    143    85    M2 19%, M3 2%, M4 31%, M5 3%, M6 28%, M7 17%
-``u_slice4`` R0   23       0         23      0     0     0     0     0      0     M4 2%, M6 67%, M7 30%
-``u_slice5`` R0   139      4 to 12   66      1     15    0     0     208    0     M2 22%, M3 7%, M4 26%, M5 3%, M6 31%, M7 10%
-``u_slice6`` R0   259      10 to 17  116     0     31    73    0     231    0     M2 15%, M3 9%, M4 23%, M5 6%, M6 29%, M7 17%
-``u_slice7`` R0   380      9 to 17   117     2     43    43    52    228    0     M2 13%, M3 4%, M4 20%, M5 4%, M6 46%, M7 13%
+``u_slice0`` MX   32       0 to 6    55      0     0     0     0     33     0     M6 53%, M7 45%
+``u_slice1`` MX   157      5 to 14   121     4     20    0     0     200    28    M2 20%, M3 5%, M4 21%, M5 4%, M6 33%, M7 16%
+``u_slice2`` MX   275      8 to 16   113     3     5     23    0     231    19    M2 19%, M3 4%, M4 30%, M5 3%, M6 32%, M7 13%
+``u_slice3`` MX   383      9 to 16   133     2     3     12    42    173    83    M2 18%, M3 2%, M4 29%, M5 3%, M6 30%, M7 17%
+``u_slice4`` R0   23       0         23      0     0     0     0     0      0     M4 2%, M6 68%, M7 29%
+``u_slice5`` R0   139      6 to 11   62      0     13    0     0     215    0     M2 21%, M3 7%, M4 26%, M5 4%, M6 32%, M7 10%
+``u_slice6`` R0   259      9 to 16   113     0     22    64    0     220    0     M2 15%, M3 9%, M4 24%, M5 7%, M6 29%, M7 16%
+``u_slice7`` R0   380      10 to 20  115     0     30    40    56    244    0     M2 15%, M3 5%, M4 20%, M5 4%, M6 44%, M7 12%
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
 
 The narrow links go the same way, with these distances and repeaters a bit:
@@ -120,14 +122,14 @@ The narrow links go the same way, with these distances and repeaters a bit:
 ============ ================ ================ ================ ================
 Slice        Wake credit      Request credit   Events           Reset
 ============ ================ ================ ================ ================
-``u_slice0`` 30 um, 2         2 um, 0          54 um, 0 to 5    88 um, 4
-``u_slice1`` 145 um, 7        119 um, 2        172 um, 8 to 10  202 um, 8
-``u_slice2`` 258 um, 11       235 um, 12       284 um, 12 to 14 326 um, 5
-``u_slice3`` 376 um, 15       351 um, 14       401 um, 12 to 14 432 um, 7
-``u_slice4`` 12 um, 2         3 um, 0          133 um, 0 to 16  90 um, 4
-``u_slice5`` 130 um, 7        119 um, 11       251 um, 5 to 12  203 um, 8
-``u_slice6`` 244 um, 8        235 um, 11       362 um, 8 to 15  318 um, 9
-``u_slice7`` 360 um, 9        352 um, 17       480 um, 12 to 15 520 um, 8
+``u_slice0`` 31 um, 2         2 um, 0          54 um, 0 to 5    88 um, 4
+``u_slice1`` 145 um, 7        119 um, 1        172 um, 8 to 11  202 um, 9
+``u_slice2`` 258 um, 10       235 um, 13       285 um, 13 to 14 326 um, 6
+``u_slice3`` 377 um, 14       351 um, 11       401 um, 13 to 18 432 um, 8
+``u_slice4`` 11 um, 2         3 um, 0          133 um, 0 to 15  89 um, 5
+``u_slice5`` 131 um, 6        119 um, 1        251 um, 6 to 13  203 um, 8
+``u_slice6`` 244 um, 9        235 um, 14       364 um, 10 to 17 318 um, 9
+``u_slice7`` 360 um, 13       351 um, 10       480 um, 11 to 17 520 um, 9
 ============ ================ ================ ================ ================
 
 Slice feedthroughs: none. No top net runs from one slice's pin to another
@@ -149,38 +151,38 @@ Request buses (setup / hold, ps):
 Bus                Port to skid    Skid buffer to    Request link     Bus
                    buffer          link register     and credit
 ================== =============== ================= ================ =========
-req0 to u_slice0   8 / 46          256 / 144         706 / 38         8 / 38
-req0 to u_slice1   8 / 46          214 / 141         189 / 116        8 / 46
-req0 to u_slice2   8 / 46          252 / 144         209 / 224        8 / 46
-req0 to u_slice3   8 / 46          234 / 118         193 / 235        8 / 46
-req0 to u_slice4   8 / 46          270 / 69          733 / 41         8 / 41
-req0 to u_slice5   8 / 46          319 / 74          397 / 114        8 / 46
-req0 to u_slice6   8 / 46          297 / 87          192 / 176        8 / 46
-req0 to u_slice7   8 / 46          263 / 70          148 / 198        8 / 46
-req1 to u_slice0   24 / 39         237 / 109         706 / 38         24 / 38
-req1 to u_slice1   24 / 39         226 / 119         189 / 116        24 / 39
-req1 to u_slice2   24 / 39         221 / 109         209 / 224        24 / 39
-req1 to u_slice3   24 / 39         265 / 93          193 / 235        24 / 39
-req1 to u_slice4   24 / 39         251 / 78          733 / 41         24 / 39
-req1 to u_slice5   24 / 39         350 / 80          397 / 114        24 / 39
-req1 to u_slice6   24 / 39         300 / 71          192 / 176        24 / 39
-req1 to u_slice7   24 / 39         247 / 86          148 / 198        24 / 39
-req2 to u_slice0   8 / 40          248 / 65          706 / 38         8 / 38
-req2 to u_slice1   8 / 40          254 / 83          189 / 116        8 / 40
-req2 to u_slice2   8 / 40          252 / 82          209 / 224        8 / 40
-req2 to u_slice3   8 / 40          268 / 71          193 / 235        8 / 40
-req2 to u_slice4   8 / 40          215 / 165         733 / 41         8 / 40
-req2 to u_slice5   8 / 40          273 / 138         397 / 114        8 / 40
-req2 to u_slice6   8 / 40          269 / 122         192 / 176        8 / 40
-req2 to u_slice7   8 / 40          251 / 155         148 / 198        8 / 40
-req3 to u_slice0   7 / 40          269 / 85          706 / 38         7 / 38
-req3 to u_slice1   7 / 40          247 / 77          189 / 116        7 / 40
-req3 to u_slice2   7 / 40          234 / 76          209 / 224        7 / 40
-req3 to u_slice3   7 / 40          270 / 93          193 / 235        7 / 40
-req3 to u_slice4   7 / 40          214 / 165         733 / 41         7 / 40
-req3 to u_slice5   7 / 40          288 / 157         397 / 114        7 / 40
-req3 to u_slice6   7 / 40          252 / 109         192 / 176        7 / 40
-req3 to u_slice7   7 / 40          229 / 154         148 / 198        7 / 40
+req0 to u_slice0   10 / 54         212 / 146         723 / 37         10 / 37
+req0 to u_slice1   10 / 54         181 / 139         197 / 111        10 / 54
+req0 to u_slice2   10 / 54         228 / 136         184 / 209        10 / 54
+req0 to u_slice3   10 / 54         219 / 124         189 / 208        10 / 54
+req0 to u_slice4   10 / 54         266 / 66          724 / 38         10 / 38
+req0 to u_slice5   10 / 54         291 / 71          388 / 120        10 / 54
+req0 to u_slice6   10 / 54         256 / 85          189 / 161        10 / 54
+req0 to u_slice7   10 / 54         235 / 67          174 / 191        10 / 54
+req1 to u_slice0   22 / 44         193 / 107         723 / 37         22 / 37
+req1 to u_slice1   22 / 44         186 / 122         197 / 111        22 / 44
+req1 to u_slice2   22 / 44         237 / 113         184 / 209        22 / 44
+req1 to u_slice3   22 / 44         228 / 89          189 / 208        22 / 44
+req1 to u_slice4   22 / 44         243 / 76          724 / 38         22 / 38
+req1 to u_slice5   22 / 44         317 / 74          388 / 120        22 / 44
+req1 to u_slice6   22 / 44         254 / 66          189 / 161        22 / 44
+req1 to u_slice7   22 / 44         212 / 81          174 / 191        22 / 44
+req2 to u_slice0   11 / 54         202 / 55          723 / 37         11 / 37
+req2 to u_slice1   11 / 54         230 / 68          197 / 111        11 / 54
+req2 to u_slice2   11 / 54         251 / 69          184 / 209        11 / 54
+req2 to u_slice3   11 / 54         248 / 64          189 / 208        11 / 54
+req2 to u_slice4   11 / 54         221 / 156         724 / 38         11 / 38
+req2 to u_slice5   11 / 54         261 / 151         388 / 120        11 / 54
+req2 to u_slice6   11 / 54         230 / 127         189 / 161        11 / 54
+req2 to u_slice7   11 / 54         197 / 160         174 / 191        11 / 54
+req3 to u_slice0   30 / 54         231 / 83          723 / 37         30 / 37
+req3 to u_slice1   30 / 54         231 / 71          197 / 111        30 / 54
+req3 to u_slice2   30 / 54         246 / 75          184 / 209        30 / 54
+req3 to u_slice3   30 / 54         268 / 82          189 / 208        30 / 54
+req3 to u_slice4   30 / 54         237 / 169         724 / 38         30 / 38
+req3 to u_slice5   30 / 54         262 / 162         388 / 120        30 / 54
+req3 to u_slice6   30 / 54         216 / 112         189 / 161        30 / 54
+req3 to u_slice7   30 / 54         193 / 164         174 / 191        30 / 54
 ================== =============== ================= ================ =========
 
 Wake buses (setup / hold, ps):
@@ -189,46 +191,46 @@ Wake buses (setup / hold, ps):
 Bus                Wake link and   Wake buffer to    Output register  Bus
                    credit          output register   to port
 ================== =============== ================= ================ =========
-u_slice0 to wake0  503 / 81        176 / 81          66 / 106         66 / 81
-u_slice1 to wake0  188 / 181       165 / 88          66 / 106         66 / 88
-u_slice2 to wake0  185 / 245       162 / 73          66 / 106         66 / 73
-u_slice3 to wake0  205 / 263       164 / 74          66 / 106         66 / 74
-u_slice4 to wake0  660 / 71        139 / 44          66 / 106         66 / 44
-u_slice5 to wake0  271 / 176       158 / 56          66 / 106         66 / 56
-u_slice6 to wake0  190 / 217       160 / 55          66 / 106         66 / 55
-u_slice7 to wake0  161 / 242       156 / 28          66 / 106         66 / 28
-u_slice0 to wake1  503 / 81        153 / 84          77 / 52          77 / 52
-u_slice1 to wake1  188 / 181       144 / 85          77 / 52          77 / 52
-u_slice2 to wake1  185 / 245       156 / 77          77 / 52          77 / 52
-u_slice3 to wake1  205 / 263       148 / 73          77 / 52          77 / 52
-u_slice4 to wake1  660 / 71        138 / 67          77 / 52          77 / 52
-u_slice5 to wake1  271 / 176       138 / 58          77 / 52          77 / 52
-u_slice6 to wake1  190 / 217       127 / 28          77 / 52          77 / 28
-u_slice7 to wake1  161 / 242       141 / 59          77 / 52          77 / 52
-u_slice0 to wake2  503 / 81        186 / 72          76 / 48          76 / 48
-u_slice1 to wake2  188 / 181       194 / 84          76 / 48          76 / 48
-u_slice2 to wake2  185 / 245       212 / 24          76 / 48          76 / 24
-u_slice3 to wake2  205 / 263       178 / 74          76 / 48          76 / 48
-u_slice4 to wake2  660 / 71        156 / 67          76 / 48          76 / 48
-u_slice5 to wake2  271 / 176       186 / 66          76 / 48          76 / 48
-u_slice6 to wake2  190 / 217       161 / 61          76 / 48          76 / 48
-u_slice7 to wake2  161 / 242       181 / 72          76 / 48          76 / 48
-u_slice0 to wake3  503 / 81        167 / 64          60 / 88          60 / 64
-u_slice1 to wake3  188 / 181       164 / 77          60 / 88          60 / 77
-u_slice2 to wake3  185 / 245       189 / 21          60 / 88          60 / 21
-u_slice3 to wake3  205 / 263       162 / 17          60 / 88          60 / 17
-u_slice4 to wake3  660 / 71        146 / 67          60 / 88          60 / 67
-u_slice5 to wake3  271 / 176       148 / 70          60 / 88          60 / 70
-u_slice6 to wake3  190 / 217       138 / 63          60 / 88          60 / 63
-u_slice7 to wake3  161 / 242       164 / 70          60 / 88          60 / 70
+u_slice0 to wake0  504 / 72        147 / 81          76 / 99          76 / 72
+u_slice1 to wake0  180 / 181       142 / 86          76 / 99          76 / 86
+u_slice2 to wake0  164 / 231       138 / 72          76 / 99          76 / 72
+u_slice3 to wake0  172 / 294       142 / 79          76 / 99          76 / 79
+u_slice4 to wake0  643 / 65        146 / 47          76 / 99          76 / 47
+u_slice5 to wake0  254 / 160       161 / 57          76 / 99          76 / 57
+u_slice6 to wake0  200 / 228       159 / 56          76 / 99          76 / 56
+u_slice7 to wake0  153 / 274       158 / 41          76 / 99          76 / 41
+u_slice0 to wake1  504 / 72        130 / 88          110 / 44         110 / 44
+u_slice1 to wake1  180 / 181       128 / 94          110 / 44         110 / 44
+u_slice2 to wake1  164 / 231       115 / 74          110 / 44         110 / 44
+u_slice3 to wake1  172 / 294       117 / 80          110 / 44         110 / 44
+u_slice4 to wake1  643 / 65        124 / 72          110 / 44         110 / 44
+u_slice5 to wake1  254 / 160       116 / 56          110 / 44         110 / 44
+u_slice6 to wake1  200 / 228       126 / 28          110 / 44         110 / 28
+u_slice7 to wake1  153 / 274       142 / 71          110 / 44         110 / 44
+u_slice0 to wake2  504 / 72        113 / 76          52 / 46          52 / 46
+u_slice1 to wake2  180 / 181       126 / 85          52 / 46          52 / 46
+u_slice2 to wake2  164 / 231       122 / 22          52 / 46          52 / 22
+u_slice3 to wake2  172 / 294       128 / 75          52 / 46          52 / 46
+u_slice4 to wake2  643 / 65        113 / 70          52 / 46          52 / 46
+u_slice5 to wake2  254 / 160       136 / 66          52 / 46          52 / 46
+u_slice6 to wake2  200 / 228       121 / 66          52 / 46          52 / 46
+u_slice7 to wake2  153 / 274       128 / 72          52 / 46          52 / 46
+u_slice0 to wake3  504 / 72        154 / 75          100 / 81         100 / 72
+u_slice1 to wake3  180 / 181       147 / 70          100 / 81         100 / 70
+u_slice2 to wake3  164 / 231       154 / 27          100 / 81         100 / 27
+u_slice3 to wake3  172 / 294       154 / 25          100 / 81         100 / 25
+u_slice4 to wake3  643 / 65        156 / 71          100 / 81         100 / 65
+u_slice5 to wake3  254 / 160       146 / 69          100 / 81         100 / 69
+u_slice6 to wake3  200 / 228       152 / 66          100 / 81         100 / 66
+u_slice7 to wake3  153 / 274       161 / 69          100 / 81         100 / 69
 ================== =============== ================= ================ =========
 
-Setup and hold are met on every bus. The least setup slack is 7 ps, at
-request port 3's step into its skid buffer, and the least hold slack is 17
-ps, from the wake buffer of ``u_slice3`` to the output register of core 3.
+Setup and hold are met on every bus. The least setup slack is 10 ps, at
+request port 0's step into its skid buffer, and the least hold slack is 22
+ps, from the wake buffer of ``u_slice2`` to the output register of core 2.
 The port steps have the least setup slack of all steps, and their paths pass
 through the buffer that every top port has. The request links meet setup
-with at least 148 ps and the wake links with at least 161 ps, both to
+with at least 174 ps and the wake links with at least 153 ps, both to
 ``u_slice7``.
 
 The flat run as a whole meets setup and hold at both corners in both modes:
@@ -236,19 +238,20 @@ The flat run as a whole meets setup and hold at both corners in both modes:
 ===== ====== ========== ========= ==================
 Mode  Corner Setup (ps) Hold (ps) Failing endpoints
 ===== ====== ========== ========= ==================
-func  slow   +7.4       +41.6     0
-func  fast   +225.2     +11.8     0
-shift slow   +1,079.1   +41.6     0
-shift fast   +1,165.0   +11.8     0
+func  slow   +9.6       +38.1     0
+func  fast   +217.0     +11.1     0
+shift slow   +1,078.7   +38.1     0
+shift fast   +1,165.2   +11.1     0
 ===== ====== ========== ========= ==================
 
 The worst setup path of the functional mode is the one above, from
-``req3_data[36]`` into port 3's skid buffer (``u_port3.head_slice[0]``). The least hold slack of both
-modes lies on a scan path between two link registers, from
-``u_req_xbar.link_data[88]`` to the scan input of ``link_data[52]``, which is
-not a step of any bus. The clock tree's insertion delay is 540.8 ps at the
-slow corner (641.4 ps through the AXI gate), and its skew is 19.2 ps at the
-slow corner and 44.0 ps at the fast corner.
+``req0_data[35]`` into port 0's skid buffer (``u_port0.head_slice[1]``). The
+least hold slack of both modes lies on a scan path from the request
+crossbar's pointer for ``u_slice6`` (``u_req_xbar.g_slice[6].pointer[0]``) to
+the scan input of ``u_port1.head[9]``, which is not a step of any bus. The
+clock tree's insertion delay is 538.9 ps at the slow corner (634.5 ps
+through the AXI gate), and its skew is 21.2 ps at the slow corner and
+45.5 ps at the fast corner.
 
 
 Status of the figures

@@ -3,9 +3,10 @@ Runs
 
 Every run that reached a stage of the flow, newest last. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
-uncertainty. Placement figures use wires estimated from placement and ideal
-clocks, so they are estimates until the clock tree and routing exist. Hold,
-overflow and DRC are not measured before those stages.
+uncertainty, and hold at the fast corner (FF). Placement figures use wires
+estimated from placement and ideal clocks; routed figures use extracted
+wires. Hold, overflow and DRC are not measured before the clock tree and
+routing. Figures that involve an SRAM rest on its typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,47 @@ overflow and DRC are not measured before those stages.
      - not run
      - 21,817 cells, 90,767 um2 (85%)
      - `Placement after the wake buffer change <p4_placement.rst>`_
+   * - r1
+     - 6bb522d and the routing stages of 7117238
+     - plu_slice
+     - sign-off run, whole
+     - +71.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 19,507 cells, 57.9%
+     - `First routed slice and its whole sign-off run <r1_slice_signoff.rst>`_
+   * - r2
+     - 7117238, four trunk arrangements
+     - yuma_plu
+     - clock tree
+     - -70.7 to +59.0
+     -
+     - met
+     - not run
+     - not run
+     - 85% of core
+     - `Clock trunk of the top <r2_clock_trunk.rst>`_
+   * - r3
+     - 7117238 to 923315c
+     - yuma_plu
+     - detailed route
+     - +54.2
+     - 0
+     - +12.1
+     - 1% to 4%, then 0
+     - 13, then 0
+     - 29,716 cells
+     - `Routing the top <r3_top_route.rst>`_
+   * - r4
+     - 443d920
+     - both
+     - GDS, flat timing, sign-off runs
+     - +9.6 flat
+     - 0
+     - +11.1 flat
+     - 0
+     - 0
+     - 186,502 cells
+     - `First full pass of both levels <r4_first_full_pass.rst>`_
