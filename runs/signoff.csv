@@ -1,0 +1,18 @@
+name,figure,value
+plu_slice,bench_acquire_grant_cycles,8
+plu_slice,bench_hot_bank_stall_pct,86.28
+plu_slice,bench_ops_per_cycle,4
+plu_slice,bench_random_ops_per_cycle,3.87
+plu_slice,bench_release_wake_cycles,10
+plu_slice,cell_area_um2,2718.48
+plu_slice,core_area_um2,10927.8
+plu_slice,die_area_um2,10927.8
+plu_slice,excepted_endpoints,0
+plu_slice,exceptions,4
+plu_slice,hold_slack_ns,0.012942
+plu_slice,period_ns,1.25
+plu_slice,power_mw,22.6362
+plu_slice,setup_slack_ns,0.030417
+plu_slice,synth_cells,17637
+plu_slice,timed_endpoints,11000
+plu_slice,wire_length_um,157026

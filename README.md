@@ -10,61 +10,84 @@ top level (`yuma_plu`) with eight instances of one hardened lock slice
 (`plu_slice`), each with two banks of a 256x128 state SRAM and a 256x34 waiter
 SRAM.
 
-![Placed top level](doc/images/yuma_plu_small.png)
+![Routed top level](doc/images/yuma_plu_small.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the whole sign-off run are still to come.
+The design is **not signed off**: the slice passes the whole sign-off run
+(SIGNOFF PASS), and the top does not yet, because of its VSS drop (2.03%
+against its 2% share) and two slice port budgets that the final layout misses.
+Both levels are routed, filled and merged to GDS, and timed flat across the
+hierarchy, which meets setup and hold at both corners in both modes. The RTL
+is frozen (see the Yuma-PLU plan, RTL freeze), with the outlines that it gives.
 
 Targets and results
 -------------------
 
-Bench figures come from the CI run on a clean checkout of commit 0130f01 (run c1), and layout figures
-from placement run p4 (commit 34091ff, with the same RTL; `runs/p4_placement.rst`). Placement
-timing uses wires estimated from placement and ideal clocks.
+All figures come from run r4 (`runs/r4_first_full_pass.rst`): the routed
+levels of commit 443d920, their flat timing across both levels from extracted
+parasitics, the scan shift of their netlists, and the whole sign-off run of
+each level on them, made from a clean working tree of commit 1df35c8, which
+differs from 443d920 only in the pending list. SRAM timing rests on the
+macros' typical-only model with 10% derates, so every figure that involves an
+SRAM is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps setup uncertainty | placed worst slack: slice +61.8 ps, top +74.7 ps | run p4 |
-| Hold at FF, 8 ps uncertainty | 0 ps slack | not measured (no clock tree yet) | open |
-| AXI clock, scan shift | 2.5 ns, 10 ns | constrained in both modes; early sign-off passes | CI |
-| Clock insertion and skew | 595 ps (715 ps via the divider), 100 ps | not measured (no clock tree yet) | open |
-| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency` |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency` |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random` |
-| Cells | about 174,000 as placed | 175,017 (slice 19,150, top 21,817) | run p4 |
-| Slice starting utilization | 54% | 53.8% | run p4 |
-| Top outline | about 2:1, channels at most 12 um | 468.3 x 226.8 um (2.06:1), channels 10.03 um | run p4 |
-| SLVT share | at most 25% | slice 5.2%, top 4.4% placed | run p4 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not measured | open |
-| Sign-off | SIGNOFF PASS at both levels | not run (no routed layout) | open |
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +9.6 ps (func), +1,078.7 ps (shift); slice sign-off +30.4 ps; top sign-off +11.3 ps | run r4 |
+| Hold at SS and FF | 8 ps uncertainty | flat: +11.1 ps at FF in both modes; slice sign-off +12.9 ps; top sign-off +11.4 ps at FF | run r4 |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r4 |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 538.9 ps, 634.5 ps (slow corner, flat) | run r4 |
+| Clock skew, every slice and top flop | 100 ps | 21.2 ps slow, 45.5 ps fast (flat) | run r4 |
+| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r4 |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r4 |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r4 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r4 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 27 and 20, top 27 and 18 | run r4 |
+| Cells | about 174,000 as placed | 186,502 routed (slice 19,548, top 30,118) | run r4 |
+| Slice starting utilization | 54% | 53.9% at the floorplan, 57.9% routed | run r4 |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | run r4 |
+| SLVT share | at most 25% | 4.85% in all (slice 3.91%, top 9.76%) | run r4 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.146%; top 1.73% (VDD), **2.03% (VSS)**, over its 2% share; 2.18% in all | run r4 |
+| Port budgets for one slice abstract | hold in all eight placements | four of six groups hold; wake 46 ps over, events 1 ps over | `doc/budgets.rst`, run r4 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not passed (VSS drop, budgets; its DRC run had not ended at landing) | run r4 |
 
 Status
 ------
 
 Closed: the specification, the reference and Murphi models, the full-size RTL
-of both levels, the testbench with all twelve runs passing on the RTL,
-constraints for both modes, synthesis, and placement of both levels within
-the placement target (worst slack no worse than -62 ps) with scan flops and
-the clock gate in.
+of both levels (frozen), the testbench with all twelve runs passing on the
+RTL, constraints for both modes, synthesis, placement, clock trees, routing,
+fill and GDS of both levels, the slice's abstract with one timing view a
+corner, flat timing across the hierarchy at both corners in both modes, the
+per-slice port budgets, the bus plan, the scan shift simulation through all
+36 chains of the routed netlists, the four-state run after reset, and the
+project's target checks (utilization, outline, channels, pin sides and core
+order, SLVT share, insertion and skew).
 
-Open, each with its figure where one exists:
+Open, each with its figure, and listed in `signoff/pending`:
 
-- Mutants: the slice's draw catches 14 of 30 (47%, bar 85%) and the top's
-  18 of 30 (60%), control 15 of 20 (75%). The survivors lie mostly in the
-  banks' free map and allocation tree, the queue's order logic and the slice
-  wake buffer, and need targeted tests. Both are listed in `signoff/pending`.
-  The top's run takes about 45 minutes, so CI draws mutants at the slice level
-  only and `make mutants-yuma_plu` runs the top's.
-- Coverage is not run yet.
-- CI on a clean checkout of commit 0130f01 took 9.5 minutes and ended
-  SIGNOFF PARTIAL with the slice's mutants open (run c1 in `runs/`).
-- Clock trees, routing, GDS, extraction, flat timing, hold, IR drop, DRC, LVS
-  and the whole sign-off run have not been run.
-- The top's placed slack moves by up to 17 ps between repeated runs with the
-  same inputs and thread count.
-- Scan chains are stitched by location but not yet simulated; the four-state
-  simulation after reset, the bus plan and the per-slice budget derivation
-  are still to be written.
+- The top's VSS drop is 2.03% against its 2% share (VDD 1.73%), at the port
+  block's west edge, 26 um from the nearest VSS feed point. The via stacks
+  that the M6 width rule keeps at their least width raised the grid's
+  resistance. With the slice's 0.15% both rails stay under 3% in all.
+- Two slice port budgets miss in the final layout: the wake link's outside
+  part reaches 806 ps against 760 ps, and the events' 821 ps against 820 ps.
+  Flat timing still meets setup by 9.6 ps. New budgets in their windows need
+  the slice closed and the top laid out again.
+- The top's DRC of the final layout was still running when this landed. On
+  the layout before it, the deck found only M6.W.2 (519 markers in the 221 of
+  1104 windows checked), where the grid's via stacks left M6 pads as tall as
+  the M8 straps. The final layout keeps those pads at M6's least width; the
+  deck has yet to judge it.
+
+Weaknesses known and not yet worked on: three slice and three top mutants
+survive (the allocation tree's second choice in rare free-map layouts, and
+the pool-short retry in banks that no run drives short); the wake link budget
+sits where a top layout change moves it by tens of ps; and the slice and top
+route scripts repeat about 30 lines.
+
+The sign-off command is a tool that the project needs (`signoff`, version
+1.6d); only SIGNOFF PASS at both levels and a passing `make signoff` count as
+signed off.
 
 Documents
 ---------
@@ -72,25 +95,29 @@ Documents
 | Document | Content |
 |---|---|
 | doc/interface.rst | ports, encodings, hash, lock semantics, ordering, resets, registers |
-| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets |
+| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets, RTL freeze |
+| doc/budgets.rst | the slice's port budgets and their derivation from the top's flat timing |
+| doc/bus_plan.rst | every request and wake bus: stations, layers, repeater sites, flat slack |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/integration.rst | connections, clocks, resets and test for the cluster |
-| runs/runs.rst | table of layout and synthesis runs, with a record of each that decided something |
+| runs/runs.rst | table of the runs, with a record of each that decided something |
 | tools/README.rst | the tools, their versions and which step each runs |
 
 Building and testing
 --------------------
 
 The project needs the machine's EDA tools (listed with their versions in
-tools/README.rst), GNU make, Python 3, Verilator, rumur for the Murphi models,
-and the sign-off command `signoff`, which is the project's sign-off.
+tools/README.rst), GNU make, Python 3, Verilator, KLayout, rumur for the Murphi
+models, and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases |
-| `make` | synthesis, floorplan, placement and pictures of both levels |
+| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, coverage, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, and the four-state reset run and its bad cases |
+| `make` | both levels to routed views and GDS, and the pictures |
+| `make final-yuma_plu` | both levels to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from the routed views |
 | `make model` | the two Murphi models, outside CI |
-| `make function-yuma_plu` | lock, design and testbench checks of the top |
 | `make mutants-yuma_plu` | the top's mutants, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
