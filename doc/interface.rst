@@ -585,6 +585,9 @@ The bank then:
   the same quad precedes, so the per-port, per-quad order holds,
 * tries the acquire again after each release it completes.
 
+The held acquire keeps the queue entry, and with it the credit, that it took
+when it entered the queue.
+
 Because an acquire that lacks credit waits in its port's skid buffer, the
 acquire credit reserve keeps the releases of other ports flowing into the
 queue meanwhile. A core that breaks the rule can stall its own later requests:
@@ -787,5 +790,6 @@ shift    1         1             Chains shift on ``clk`` at 100 MHz
 ======== ========= ============= =====================================
 
 With ``test_mode`` high, each synchronizer passes its reset pin straight to the
-two ordinary flops behind it. With ``scan_en`` or ``test_mode`` high, every
+two ordinary flops behind it, so a reset takes effect 2 cycles after its pin
+falls and ends 2 cycles after it rises. With ``scan_en`` or ``test_mode`` high, every
 clock gate passes every ``clk`` edge, the ``axi_clk`` gate included.
