@@ -27,6 +27,12 @@ proc save_stage {name} {
   write_def $::env(RESULTS_DIR)/$name.def
 }
 
+# A step that needs the router's own commands or options is kept in the tool
+# folder's hooks, by name.
+proc run_tool_step {name} {
+  uplevel #0 [list source [file join $::env(TOOL_STEPS) $name.tcl]]
+}
+
 proc run_hook {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
     uplevel #0 [list source $::env(LAYOUT_HOOK)]

@@ -11,8 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_wire_rc -clock -layer $clock_wire_layer
 
 # tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+run_tool_step clock_tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

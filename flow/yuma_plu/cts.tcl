@@ -155,9 +155,8 @@ foreach net $trunk_nets {
 # as they are.
 set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_gate*]
 set axi_net [get_nets -of_objects [get_pins -of_objects $axi_gate -filter "direction == output"]]
-clock_tree_synthesis -clk_nets [list clock_port_block [get_name $axi_net]] \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size
+set clock_tree_nets [list clock_port_block [get_name $axi_net]]
+run_tool_step clock_tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_layer_rc -layer M8 -resistance $m8_resistance

@@ -57,9 +57,7 @@ global_route -allow_congestion
 # detailed route
 detailed_route -output_drc $::env(RESULTS_DIR)/6_route.drc.rpt \
   -droute_end_iter $route_iterations
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -route_args [list -droute_end_iter $route_iterations]
+run_tool_step routed_repair
 
 # fill and checks
 # Partial blockages would keep fillers out of the strips that they cover, and
@@ -71,11 +69,10 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 check_supply_pins
-check_wiring
-detailed_route -check_only -output_drc $::env(RESULTS_DIR)/6_route.drc.rpt
+run_tool_step route_checks
 
 # reports
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_place_timing $::env(RESULTS_DIR)/6_route
 report_clock_skew -digits 1 > $::env(RESULTS_DIR)/6_route.skew.rpt
 report_worst_slack -min -digits 1 >> $::env(RESULTS_DIR)/6_route.summary.rpt
