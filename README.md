@@ -26,7 +26,10 @@ All figures come from run r4 (`runs/r4_first_full_pass.rst`): the routed
 levels of commit 443d920, their flat timing across both levels from extracted
 parasitics, the scan shift of their netlists, and the whole sign-off run of
 each level on them, made from a clean working tree of commit 1df35c8, which
-differs from 443d920 only in the pending list. SRAM timing rests on the
+differs from 443d920 only in the pending list. The commits after them change
+documents and move the router's own steps into `tools/`; both levels' routed
+DEFs from the current files are the same as those of 443d920, byte for byte.
+CI on the current commit passed in 8.5 minutes. SRAM timing rests on the
 macros' typical-only model with 10% derates, so every figure that involves an
 SRAM is an estimate.
 
