@@ -54,8 +54,15 @@ slice budgets held              six groups              four; wake 46 ps and
                                                         events 1 ps over
 =============================== ======================= ===========================
 
-The sign-off runs' results are in the README's table and in
-``signoff/pending``.
+The whole sign-off runs on the final views gave SIGNOFF PASS for the slice
+(26 items) and SIGNOFF FAIL for the top, with 25 items passed and three
+failed: the VSS drop (2.03% against 2%), the level check, which found the
+slice's run on a file of the same content in another folder, and the DRC
+item, only because the pending list still named the M6 markers that the grid
+change had removed. The deck ran on 221 of the top's 1,104 windows and found
+nothing beyond the stock blocks' rules. Mutants caught 27 of 30 at both
+levels; coverage reached 100% of lines at both levels and 100% and 99.7% of
+branches.
 
 Not run: new budgets for the wake link and the events, which need the slice
 closed and the top laid out again. The whole sign-off runs read the final

@@ -13,8 +13,9 @@ SRAM.
 ![Routed top level](doc/images/yuma_plu_small.png)
 
 The design is **not signed off**: the slice passes the whole sign-off run
-(SIGNOFF PASS), and the top does not yet, because of its VSS drop (2.03%
-against its 2% share) and two slice port budgets that the final layout misses.
+(SIGNOFF PASS), and the top passes all its checks but two, its VSS drop
+(2.03% against its 2% share) and the level check, which did not find the
+slice's passing run on the same file; two slice port budgets also miss.
 Both levels are routed, filled and merged to GDS, and timed flat across the
 hierarchy, which meets setup and hold at both corners in both modes. The RTL
 is frozen (see the Yuma-PLU plan, RTL freeze), with the outlines that it gives.
@@ -51,7 +52,7 @@ SRAM is an estimate.
 | SLVT share | at most 25% | 4.85% in all (slice 3.91%, top 9.76%) | run r4 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.146%; top 1.73% (VDD), **2.03% (VSS)**, over its 2% share; 2.18% in all | run r4 |
 | Port budgets for one slice abstract | hold in all eight placements | four of six groups hold; wake 46 ps over, events 1 ps over | `doc/budgets.rst`, run r4 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not passed (VSS drop, budgets; its DRC run had not ended at landing) | run r4 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL on the VSS drop and the level check, with DRC, LVS, timing, mutants and the rest passed | run r4 |
 
 Status
 ------
@@ -76,11 +77,10 @@ Open, each with its figure, and listed in `signoff/pending`:
   part reaches 806 ps against 760 ps, and the events' 821 ps against 820 ps.
   Flat timing still meets setup by 9.6 ps. New budgets in their windows need
   the slice closed and the top laid out again.
-- The top's DRC of the final layout was still running when this landed. On
-  the layout before it, the deck found only M6.W.2 (519 markers in the 221 of
-  1104 windows checked), where the grid's via stacks left M6 pads as tall as
-  the M8 straps. The final layout keeps those pads at M6's least width; the
-  deck has yet to judge it.
+- The top's level check found no run of the slice on its very GDS file: the
+  slice's passing run judged a file of the same content in another build
+  folder, because the last runs of the two levels were made in separate clean
+  trees. `make signoff` runs both levels in one folder.
 
 Weaknesses known and not yet worked on: three slice and three top mutants
 survive (the allocation tree's second choice in rare free-map layouts, and
