@@ -1306,6 +1306,14 @@ module yuma_plu_tb;
     pool_churn(2000, 4);
     pool_walk();
     check_registers("after the pool churn");
+
+    max_cycles = 60000;
+    pool_hole(8, 224, 1);
+    pool_hole(0, 244, 1);
+    pool_hole(1, 244, 2);
+    pool_hole(0, 12, 2);
+    pool_full(2, 3);
+    check_registers("after the pool holes and cycles");
   endtask
 
   // rst_n alone in mid-traffic, a request presented for the first cycle of ready
@@ -1696,6 +1704,10 @@ module yuma_plu_tb;
     // the same across many quads of one bank, and a held acquire against its own port
     pool_short_many();
     pool_short_hold();
+    max_cycles = 20000;
+    pool_short_twice(5);
+    pool_short_twice(7);
+    pool_short_twice(9);
     axi_write(ADDR_STATUS, 32'h1);
     status_expected = 0;
     pool_short_expected = 0;
@@ -2375,6 +2387,198 @@ module yuma_plu_tb;
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       obey_rule[c] = 1;
+  endtask
+
+  // quads of the directed pool cases, all in one bank
+  function automatic int pool_x(int bank, int address);
+    return quad_x_of(bank, address % 256);
+  endfunction
+
+  function automatic int pool_y(int bank, int address);
+    return quad_y_of(bank, address % 256);
+  endfunction
+
+  // single entries are freed just below live ones before a new list opens, so a wrong pick of the two lowest free
+  // entries lands on a live waiter of quad z. The fill takes entries 0 to hole-1, quad z's waiters the next five or
+  // six, and waking its oldest waiter frees hole alone (one list) or hole and hole+2 (two lists).
+  task automatic pool_hole(int bank, int hole, int lists);
+    int fills;
+    int z;
+    int n;
+    int mask;
+    int waiters;
+    int accepted;
+    int release_cycle;
+    int waiter_core [4];
+    fills = (hole + 7) / 8;
+    z = fills;
+    n = fills + 1;
+    mask = lists == 1 ? 1 : 3;
+    waiters = lists == 1 ? 4 : 2;
+    waiter_core = '{1, 2, 3, 0};
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 0;
+
+    /*verilator unroll_disable*/
+    for (int q = 0; q <= n; q++)
+      send(0, OP_ACQUIRE, pool_x(bank, 3 + 6 * q), pool_y(bank, 3 + 6 * q), 15, q, 700 + q);
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int q = 0; q <= n; q++)
+      wait_granted(0, 700 + q);
+
+    // fill entries 0 to hole-1
+    /*verilator unroll_disable*/
+    for (int f = 0; f < fills; f++)
+      send(1 + f % 3, OP_ACQUIRE, pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f),
+           (f == fills - 1 && hole % 8 != 0) ? (1 << (hole % 8 / 2)) - 1 : 15, f, 800 + f);
+    wait_sent();
+    step(12 * fills + 20);
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < waiters; i++) begin
+      send_one(waiter_core[i], OP_ACQUIRE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask, 40 + i, 850 + i,
+               accepted);
+      step(4);
+    end
+    send_one(0, OP_RELEASE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask, 0, 700 + z, release_cycle);
+    expect_wakes(1, 850, release_cycle, lists == 1 ? 16'h0001 : 16'h0021, lists, 40, "pool hole, oldest waiter");
+
+    // the new list and its second waiter
+    send_one(1, OP_ACQUIRE, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 1, 50, 860, accepted);
+    step(4);
+    send_one(2, OP_ACQUIRE, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 1, 51, 861, accepted);
+    step(20);
+
+    // hand every pixel on down its list
+    set_auto_release(1);
+    hold_max = 2;
+    release_cycle = cycle;
+    send(1, OP_RELEASE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask, 0, 850);
+    send(0, OP_RELEASE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), 15 & ~mask, 0, 700 + z);
+    send(0, OP_RELEASE, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 15, 0, 700 + n);
+    /*verilator unroll_disable*/
+    for (int i = 1; i < waiters; i++)
+      expect_wakes(waiter_core[i], 850 + i, release_cycle, lists == 1 ? 16'h0001 : 16'h0021, lists, 60,
+                   "pool hole, later waiters");
+    expect_wakes(1, 860, release_cycle, 16'h0001, 1, 60, "pool hole, new list");
+    expect_wakes(2, 861, release_cycle, 16'h0001, 1, 60, "pool hole, second waiter of the new list");
+    /*verilator unroll_disable*/
+    for (int f = 0; f < fills; f++)
+      send(0, OP_RELEASE, pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f), 15, 0, 700 + f);
+    wait_quiet(4000);
+    set_auto_release(0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_CORES; c++)
+      obey_rule[c] = 1;
+  endtask
+
+  // every round fills the pool with 128 single waiters, parked in order so that the odd entries are the spares,
+  // and then one more waiter joins the last list. An entry that an earlier round failed to return at the end of a
+  // list leaves that last list a spare in use elsewhere, which the joining waiter overwrites.
+  task automatic pool_full(int bank, int rounds);
+    int accepted;
+    int release_cycle;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < rounds; r++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 32; q++)
+        send(0, OP_ACQUIRE, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q), 15, r, 700 + q);
+      wait_sent();
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 32; q++)
+        wait_granted(0, 700 + q);
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 32; q++) begin
+        send_one(q % 4, OP_ACQUIRE, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q), 15, q, 800 + q, accepted);
+        step(10);
+      end
+      step(20);
+
+      // handing quad 13 over completes its waiter's acquire and frees eight entries
+      send_one(0, OP_RELEASE, pool_x(bank, 96), pool_y(bank, 96), 15, 0, 713, release_cycle);
+      expect_wakes(1, 813, release_cycle, 16'h8421, 4, 60, "full pool, quad handed over");
+      send_one(1, OP_ACQUIRE, pool_x(bank, 222), pool_y(bank, 222), 8, 99, 850, accepted);
+      step(20);
+
+      set_auto_release(1);
+      hold_max = 2;
+      send(1, OP_RELEASE, pool_x(bank, 96), pool_y(bank, 96), 15, 0, 813);
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 32; q++)
+        if (q != 13)
+          send(0, OP_RELEASE, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q), 15, 0, 700 + q);
+      wait_quiet(3000);
+      set_auto_release(0);
+    end
+  endtask
+
+  // two pool shorts in a row, with held acquires that differ in core, quad, tag and warp: the fillers take all 256
+  // entries, and each held acquire needs the eight that one release of the owner frees
+  task automatic pool_short_twice(int bank);
+    int accepted;
+    int release_cycle;
+    int held_address [2];
+    int held_core [2];
+    held_address = '{160, 165};
+    held_core = '{3, 2};
+    obey_rule[1] = 0;
+    obey_rule[2] = 0;
+    obey_rule[3] = 0;
+
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++)
+      send(0, OP_ACQUIRE, pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2), 15, q, 700 + q);
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++)
+      send(0, OP_ACQUIRE, pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15, h, 740 + h);
+    wait_sent();
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++)
+      wait_granted(0, 700 + q);
+    wait_granted(0, 740);
+    wait_granted(0, 741);
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++)
+      send(1 + q % 2, OP_ACQUIRE, pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2), 15, q, 800 + q);
+    wait_sent();
+    step(12 * 32);
+
+    // each held acquire waits for one release of the owner, then parks all four pixels
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++) begin
+      send_one(held_core[h], OP_ACQUIRE, pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15, 300 + 11 * h,
+               870 + h, accepted);
+      wait_pool_short(bank, 400);
+      axi_expect(ADDR_POOL_SHORT_BANKS, pool_short_expected, $sformatf("held acquire %0d of bank %0d", h, bank));
+      send_one(0, OP_RELEASE, pool_x(bank, 4 * h + 2), pool_y(bank, 4 * h + 2), 15, 0, 700 + h, release_cycle);
+      expect_wakes(1 + h, 800 + h, release_cycle, 16'h8421, 4, 60, "owner's release under a short pool");
+      step(40);
+      axi_write(ADDR_STATUS, 32'h1);
+      status_expected = 0;
+      pool_short_expected = 0;
+    end
+
+    // each held acquire was performed once, with its own fields
+    set_auto_release(1);
+    hold_max = 2;
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++) begin
+      send_one(0, OP_RELEASE, pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15, 0, 740 + h, release_cycle);
+      expect_wakes(held_core[h], 870 + h, release_cycle, 16'h8421, 4, 60, "held acquire after its owner's release");
+    end
+    send(1, OP_RELEASE, pool_x(bank, 2), pool_y(bank, 2), 15, 0, 800);
+    send(2, OP_RELEASE, pool_x(bank, 6), pool_y(bank, 6), 15, 0, 801);
+    /*verilator unroll_disable*/
+    for (int q = 2; q < 32; q++)
+      send(0, OP_RELEASE, pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2), 15, 0, 700 + q);
+    wait_quiet(4000);
+    set_auto_release(0);
+    obey_rule[1] = 1;
+    obey_rule[2] = 1;
+    obey_rule[3] = 1;
+    check_registers($sformatf("after two pool shorts in bank %0d", bank));
   endtask
 
   // a held word never delays the words one address bit away, which must bypass and be granted in 8 cycles
