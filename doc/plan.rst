@@ -366,9 +366,26 @@ Power grid
 ----------
 
 The top's grid runs on M8 and M9, which carry no signals, and reaches each
-slice's M5 supply pins and the top's own rows. It is fed at points on the M9
-straps 50 um apart for each rail, which stand for the chip's upper grid. Each
-slice has M1 and M2 rails and M5 straps that cross its macros' M4 supply pins.
+slice's M5 supply pins and the top's own rows. Each slice has M1 and M2 rails
+and M5 straps 5.4 um apart that cross its macros' M4 supply pins.
+
+The slice's supply pins are short pieces of its M5 straps (1.6 um, the width
+of a top M8 strap), in rows 9.782 um apart: VDD on the slice's middle row and
+VSS half a pitch from it. The pitch is a twelfth of the top's row pitch
+(117.384 um, a slice and a channel), and the rows lie symmetric about the
+middle, so the mirrored south row and the north row meet the same M8 straps.
+The top's M8 straps run at that pitch, VDD over the middle of each slice row,
+and every pin gets a via stack of its own from M8. The stacks keep M6 and M7
+at their least width, so the links over the slices lose only one M6 track at
+each strap. Long pins would be fed by the sign-off's IR analysis at their
+middle only, and the current would then run along a 0.12 um strap to the
+nearest stack, so the pin rows also set where the slice's current enters the
+top's grid. The M9 straps are 25 um apart for each rail.
+
+The chip's upper grid feeds the top through bumps 50 um apart in both
+directions for each rail. Each bump is modelled as a 16 um pad on one M9 strap
+of its rail, which it feeds along the strap under the pad (points 4 um apart
+in the sign-off configuration).
 
 The static IR drop limit of 3% a rail is shared out, because the drops of the
 two levels add:
@@ -380,10 +397,10 @@ slice           1%         2 x 3.0 mW + 2 x 1.2 mW of SRAM
 top             2%         its own cells and eight slices
 =============== ========== ===================================
 
-At about 1 W/mm2 the 50 um feed pitch is estimated to give about 1.8% at the
-top, which leaves little margin. The straps and the feed model are therefore
-checked at the first routed top, and the strap pitch is the first thing to
-change.
+The top's drop is set by the slices. Each slice takes about 23 mW in the
+workload (run r4's slice sign-off), so the eight slices and the top's own
+cells draw about 190 mW, 1.7 W/mm2 over the die. The slice's own drop from
+its pins is measured in its own sign-off run and comes on top.
 
 
 Scan plan

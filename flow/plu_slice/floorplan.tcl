@@ -186,7 +186,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M5
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
@@ -198,6 +198,53 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells [list $state_master $waiter_master] -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
+# supply pins
+# Each pin is a short piece of an M5 strap under one of the top's M8 straps,
+# VDD on the slice's middle and VSS half a pitch off. The top feeds every pin
+# through a stack of its own, and a mirrored slice keeps them in place. The
+# grid's own pins at the rail ends go.
+set die_height [[$block getDieArea] yMax]
+set middle [expr {$die_height / 2.0}]
+set pitch [expr {round($supply_pin_pitch * $dbu)}]
+set half_height [expr {round($supply_pin_height * $dbu / 2)}]
+foreach net_name {VDD VSS} kind {POWER GROUND} phase {0.0 0.5} {
+  set net [$block findNet $net_name]
+  set port [$block findBTerm $net_name]
+  if {$port eq "NULL"} {
+    set port [odb::dbBTerm_create $net $net_name]
+  }
+  $port setIoType INOUT
+  $port setSigType $kind
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set rows {}
+  for {set step -12} {$step <= 12} {incr step} {
+    set y [expr {round($middle + ($step + $phase) * $pitch)}]
+    if {$y - $half_height >= 0 && $y + $half_height <= $die_height} {
+      lappend rows $y
+    }
+  }
+  set count 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} {
+        continue
+      }
+      foreach y $rows {
+        if {[$box yMin] <= $y - $half_height && [$box yMax] >= $y + $half_height} {
+          set pin [odb::dbBPin_create $port]
+          odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [expr {$y - $half_height}] \
+            [$box xMax] [expr {$y + $half_height}]
+          $pin setPlacementStatus FIRM
+          incr count
+        }
+      }
+    }
+  }
+  puts "$net_name: $count supply pins in [llength $rows] rows"
+}
 
 # pins
 # Link pins take the west edge below the waiter macro, clock, reset and scan

@@ -41,6 +41,10 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.0
+# The top's M8 straps run at a twelfth of its row pitch (slice and channel), so
+# supply pins at that pitch about the slice's middle meet them in both rows.
+set supply_pin_pitch 9.782
+set supply_pin_height 1.6
 
 # scan
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}

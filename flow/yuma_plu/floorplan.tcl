@@ -133,27 +133,44 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M8 runs at a twelfth of the row pitch, with VDD over the middle of each slice
+# row, so that its straps cross the slices' supply pins in both rows.
+set m8_pitch [expr {$row_pitch / 12.0}]
+set pin_rows {}
+foreach pin [[$slice findMTerm VDD] getMPins] {
+  foreach box [$pin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      lappend pin_rows [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+set pin_rows [lsort -integer -unique $pin_rows]
+if {[llength $pin_rows] < 2
+    || [lindex $pin_rows 1] - [lindex $pin_rows 0] != round($m8_pitch * $dbu)} {
+  error "slice supply pins do not stand at the M8 pitch of [format %.3f $m8_pitch] um"
+}
+set m8_offset [expr {fmod($south + ($slice_height - $m8_pitch) / 2, $m8_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width \
-  -spacing $upper_strap_spacing -pitch $m8_pitch -offset 2.0
+  -spacing [expr {$m8_pitch / 2 - $upper_strap_width}] -pitch $m8_pitch \
+  -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width \
   -spacing $upper_strap_spacing -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stacks between M5 and M8 keep M6 and M7 at their least width: pads as
-# tall as the M8 straps break the deck's largest width of M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch \
-  -min_width_layers {M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [list $slice_halo $slice_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $upper_cut_pitch \
-  -min_width_layers {M6 M7}
+
+# The stacks between M5 and M8 keep M6 and M7 at their least width, because
+# pads as tall as the M8 straps break the deck's largest width of M6.
+run_tool_step upper_stacks
 pdngen
 
 # slice scan outputs

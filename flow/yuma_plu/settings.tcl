@@ -25,7 +25,6 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set upper_strap_width 1.6
 set upper_strap_spacing 1.6
-set m8_pitch 20.0
 set m9_pitch 25.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
