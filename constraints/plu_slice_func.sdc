@@ -33,13 +33,13 @@ set_output_delay {*}$main -max 890 [get_ports req_credit]
 set_output_delay {*}$main -min 0 [get_ports req_credit]
 
 # wake link
-set_output_delay {*}$main -max 760 [get_ports {wake_valid wake_data*}]
+set_output_delay {*}$main -max 860 [get_ports {wake_valid wake_data*}]
 set_output_delay {*}$main -min 0 [get_ports {wake_valid wake_data*}]
 set_input_delay {*}$main -max 820 [get_ports wake_credit]
 set_input_delay {*}$main -min 0 [get_ports wake_credit]
 
 # event pulses to the top's counters
-set_output_delay {*}$main -max 820 [get_ports evt_*]
+set_output_delay {*}$main -max 860 [get_ports evt_*]
 set_output_delay {*}$main -min 0 [get_ports evt_*]
 
 # reset
