@@ -162,7 +162,7 @@ early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-bad check-targets check-targets-bad \
-	reset-x reset-x-bad flat-timing flat-clocks
+	reset-x reset-x-bad flat-timing flat-clocks bus-plan
 .PHONY: signoff signoff-plu_slice signoff-yuma_plu
 signoff-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
 	$(SIGNOFF) run signoff/plu_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/plu_slice
