@@ -34,6 +34,9 @@ if {$height < $minimum_height} {
 set width [expr {ceil($core_area / $height / $width_step) * $width_step}]
 puts [format "slice: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
   $cell_area $macro_area $width $height]
+lassign $frozen_outline width height
+puts [format "slice: frozen outline %.3f x %.3f um, utilization %.3f" $width $height \
+  [expr {($cell_area + $macro_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height] -site $site_name

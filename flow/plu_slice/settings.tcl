@@ -4,6 +4,9 @@ set site_name asap7sc7p5t
 set width_step 0.432
 set height_step 2.16
 set min_strip_height 14.0
+# The RTL freeze fixed the outline that 54% gave then, so later netlists keep
+# it and only their utilization moves.
+set frozen_outline {103.248 105.84}
 
 # macros
 set state_master fakeram_256x128
