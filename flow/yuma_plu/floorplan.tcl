@@ -173,6 +173,39 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
 run_tool_step upper_stacks
 pdngen
 
+# The stacks' M7 pads end flush with their V7 arrays, and the deck wants 11 nm
+# of M7 beyond a cut on two opposite sides, so every pad is lengthened at both
+# ends.
+set m7 [[ord::get_db_tech] findLayer M7]
+set pad_extension [expr {round(0.022 * $dbu)}]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    set pads {}
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {![string match via7_8_* [$via getName]]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] eq $m7} {
+          lappend pads [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin] - $pad_extension}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax] + $pad_extension}]]
+        }
+      }
+    }
+    foreach pad $pads {
+      odb::dbSBox_create $wire $m7 {*}$pad STRIPE
+      incr lengthened
+    }
+  }
+}
+puts "M7 pads lengthened: $lengthened"
+
 # slice scan outputs
 # The ports that the chains of each slice leave by are joined before the pins
 # are placed, so that each lands near its slice.
