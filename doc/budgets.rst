@@ -59,8 +59,8 @@ Port groups
      - ``u_clock_reset.slice_rst_n``
      - every slice flop
 
-The link pins lie on the slice's west edge between 5.5 and 62.5 um above its
-south edge in R0. The pin ``rst_n`` lies on the south edge 85.4 um from the
+The link pins lie on the slice's west edge between 6 and 63 um above its
+south edge in R0. The pin ``rst_n`` lies on the south edge 88 um from the
 west corner, on the eastern half of that edge with the scan and test pins.
 The north row is placed R0 and the south row MX, so the link pins of both
 rows face the clock channel and the two rows have different distances to
@@ -86,20 +86,22 @@ at least the worst inside part of the 1,210 ps. The budget is set in the
 middle of that window, rounded to 10 ps, so that each side keeps half the
 spare time.
 
-The budgets below were set in this way from the preceding layout, and the
-current layout was made with them. Its windows contain every budget except
-those of the wake link and the events, which are open misses (see Wake and
-Events). Each table gives the margin on both sides, which is the budget less
-the worst outside part and the window's upper end less the budget. A negative
-margin means that the budget does not hold in every placement.
+The budgets below were set in this way from earlier layouts, and the current
+layout was made with them. Its windows contain every budget, so each budget
+holds in all eight placements. Each table gives the margin on both sides,
+which is the budget less the worst outside part and the window's upper end
+less the budget.
 
-The clock offsets lie between 23 and 34 ps, with the 5% derates of the clock
-paths included, under the 50 ps that half the 100 ps skew limit allows
-around the tree's mean. The top path grows with the distance between the top
-station and the pin, and a line fitted to it over the eight placements shows
-how much of it is wire.
+The clock offsets include the 5% derates of the clock paths. At the slow
+corner they lie between 29 and 35 ps for the inputs and between 23 and 30 ps
+for the outputs. The top's registers are clocked slightly earlier than the
+slices' registers there, with a mean arrival of 525.4 ps against 529.4 to
+531.3 ps. The derates delay a launch from the top and advance a capture by
+the top by more than that difference, so every offset is positive. The top
+path grows with the distance between the top station and the pin, and a line
+fitted to it over the eight placements shows how much of it is wire.
 
-All figures come from run r4's final views, the flat timing of the routed
+All figures come from run r6's final views, the flat timing of the routed
 views of both levels with the extracted parasitics of each, at the slow
 corner in the functional mode and with the clocks of both built trees. In
 these views every top port has a buffer, and the routed top is repaired to a
@@ -111,33 +113,37 @@ each way, so paths through them remain estimates. Figures are rounded to
 Request
 ~~~~~~~
 
-========================================================= ====================
+========================================================= =====================
 Item                                                      Value
-========================================================= ====================
-worst placement                                           ``u_slice3``
-distance from the link register to the pin                395 um
-top path at that distance                                 703 ps
-link register clock to output                             104 ps
-clock offset                                              32 ps
-**outside part**                                          **839 ps**
-inside part, worst of the eight (``u_slice2``)            242 ps
-window for the budget                                     839 to 968 ps
+========================================================= =====================
+worst placement                                           ``u_slice7``
+distance from the link register to the pin                407 um
+top path at that distance                                 692 ps
+link register clock to output                             96 ps
+clock offset                                              34 ps
+**outside part**                                          **822 ps**
+inside part, worst of the eight (``u_slice5``)            236 ps
+window for the budget                                     822 to 974 ps
 **budget**                                                **930 ps**
 budget in the slice's constraints now                     930 ps
-margin to the outside part                                91 ps
-margin to the inside part                                 38 ps
-top path fitted over the eight placements                 226 ps + 1.41 ps/um
-worst flat setup slack, slow corner                       +174 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +37 ps, ``u_slice0``
-========================================================= ====================
+margin to the outside part                                108 ps
+margin to the inside part                                 44 ps
+top path fitted over the eight placements                 195 ps + 1.45 ps/um
+worst flat setup slack, slow corner                       +199 ps, ``u_slice1``
+worst flat hold slack, fast corner                        +34 ps, ``u_slice0``
+========================================================= =====================
 
 The slice input register takes ``req_data`` in every cycle and is qualified
-by ``in_valid``, so ``req_valid`` drives no enable across it. Most of its bits
-stand along the west edge and the rest along the south edge, up to 83 um
-inside the slice.
+by ``in_valid``, so ``req_valid`` drives no enable across it. Its bits stand
+along the west edge, near the northwest corner and along the south edge, up
+to 86 um inside the slice.
 
-The western ``u_slice1`` follows the worst placement within 6 ps, with
-833 ps, and the eastern ``u_slice7`` has 828 ps.
+``u_slice7``, in the fourth column of the north row, is the worst placement,
+5 ps ahead of ``u_slice1`` with 817 ps and 9 ps ahead of ``u_slice2`` with
+813 ps. Its top path is the longest of the group, but only 5 ps longer than
+that of ``u_slice1``, although its pin is 407 um from the link register and
+that of ``u_slice1`` only 149 um. Of all groups, the request link has the
+least margin to its inside part.
 
 
 Wake
@@ -147,35 +153,31 @@ Wake
 Item                                                      Value
 ========================================================= =====================
 worst placement                                           ``u_slice7``
-distance from the pin to the top wake buffer              380 um
-top path at that distance                                 752 ps
+distance from the pin to the top wake buffer              379 um
+top path at that distance                                 759 ps
 wake buffer setup                                         30 ps
-clock offset                                              24 ps
-**outside part**                                          **806 ps**
-inside part, worst of the eight (``u_slice0``)            303 ps
-window for the budget                                     806 to 907 ps
-**budget**                                                **760 ps**
-budget in the slice's constraints now                     760 ps
-margin to the outside part                                -46 ps
-margin to the inside part                                 147 ps
-top path fitted over the eight placements                 364 ps + 1.17 ps/um
-worst flat setup slack, slow corner                       +153 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +96 ps, ``u_slice4``
+clock offset                                              23 ps
+**outside part**                                          **811 ps**
+inside part, worst of the eight (``u_slice3``)            279 ps
+window for the budget                                     811 to 931 ps
+**budget**                                                **860 ps**
+budget in the slice's constraints now                     860 ps
+margin to the outside part                                49 ps
+margin to the inside part                                 71 ps
+top path fitted over the eight placements                 377 ps + 1.11 ps/um
+worst flat setup slack, slow corner                       +157 ps, ``u_slice7``
+worst flat hold slack, fast corner                        +77 ps, ``u_slice0``
 ========================================================= =====================
 
 The top wake buffer writes its free entry in every cycle in which it is not
 full, and ``wake_valid`` moves only the write index and the count. The link
 therefore drives no enable of the buffer's 104 flops.
 
-The wake budget does not hold in every placement, and this miss is open. The
-outside part of ``u_slice7`` is 46 ps over the budget, and three more
-instances are over it, ``u_slice2`` with 780 ps, ``u_slice3`` with 772 ps and
-``u_slice1`` with 766 ps, while ``u_slice6`` stays under it with 749 ps. The
-flat timing still meets setup on this link, because the slice's inside part
-leaves room in the cycle. A budget of 860 ps would sit in the middle of the
-window (806 to 907 ps). A new budget means closing the slice again and laying
-out the top again with it. That was not done in this run, so the views
-described here keep the budget of 760 ps.
+The wake budget holds in every placement. It is 49 ps above the outside part
+of ``u_slice7``, the least margin to an outside part of all groups.
+``u_slice6`` (774 ps) and ``u_slice2`` (773 ps) follow within 38 ps of it. The
+budget is 71 ps below the window's upper end, which the inside part of
+``u_slice3`` sets.
 
 
 Wake credit
@@ -184,50 +186,49 @@ Wake credit
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice7``
-distance from the credit register to the pin              360 um
-top path at that distance                                 547 ps
-credit register clock to output                           108 ps
+worst placement                                           ``u_slice1``
+distance from the credit register to the pin              155 um
+top path at that distance                                 585 ps
+credit register clock to output                           85 ps
 clock offset                                              33 ps
-**outside part**                                          **688 ps**
-inside part, worst of the eight (``u_slice0``)            326 ps
-window for the budget                                     688 to 884 ps
+**outside part**                                          **702 ps**
+inside part, worst of the eight (``u_slice3``)            294 ps
+window for the budget                                     702 to 916 ps
 **budget**                                                **820 ps**
 budget in the slice's constraints now                     820 ps
-margin to the outside part                                132 ps
-margin to the inside part                                 64 ps
-top path fitted over the eight placements                 64 ps + 1.39 ps/um
-worst flat setup slack, slow corner                       +206 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +65 ps, ``u_slice4``
+margin to the outside part                                118 ps
+margin to the inside part                                 96 ps
+top path fitted over the eight placements                 159 ps + 1.23 ps/um
+worst flat setup slack, slow corner                       +218 ps, ``u_slice1``
+worst flat hold slack, fast corner                        +47 ps, ``u_slice4``
 ========================================================= =====================
 
 
 Request credit
 ~~~~~~~~~~~~~~
 
-========================================================= =====================
-Item                                                      Value
-========================================================= =====================
-worst placement                                           ``u_slice6``
-distance from the pin to the credit register's input gate 235 um
-top path at that distance                                 703 ps
-credit register setup                                     30 ps
-clock offset                                              26 ps
-**outside part**                                          **759 ps**
-inside part, worst of the eight (``u_slice3``)            247 ps
-window for the budget                                     759 to 963 ps
-**budget**                                                **890 ps**
-budget in the slice's constraints now                     890 ps
-margin to the outside part                                131 ps
-margin to the inside part                                 73 ps
-top path fitted over the eight placements                 58 ps + 1.62 ps/um
-worst flat setup slack, slow corner                       +208 ps, ``u_slice6``
-worst flat hold slack, fast corner                        +100 ps, ``u_slice0``
-========================================================= =====================
+============================================================ =====================
+Item                                                         Value
+============================================================ =====================
+worst placement                                              ``u_slice1``
+distance from the pin to the credit register's input gate    119 um
+top path at that distance                                    648 ps
+credit register setup                                        36 ps
+clock offset                                                 28 ps
+**outside part**                                             **712 ps**
+inside part, worst of the eight (``u_slice2``, ``u_slice5``) 215 ps
+window for the budget                                        712 to 995 ps
+**budget**                                                   **890 ps**
+budget in the slice's constraints now                        890 ps
+margin to the outside part                                   178 ps
+margin to the inside part                                    105 ps
+top path fitted over the eight placements                    192 ps + 1.28 ps/um
+worst flat setup slack, slow corner                          +292 ps, ``u_slice1``
+worst flat hold slack, fast corner                           +83 ps, ``u_slice0``
+============================================================ =====================
 
-The distance is measured to the gate in front of the credit register, which
-stands near the port block's east edge level with the pin. The register itself
-is 3 um farther from the pin of ``u_slice6``.
+The distance is measured to the gate in front of the credit register. The
+register's own distance from the pin is not part of the bus plan figures.
 
 
 Events
@@ -236,37 +237,31 @@ Events
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice6``
-distance from the pin to the event register               364 um
-top path at that distance                                 748 ps
-event register setup                                      43 ps
-clock offset                                              30 ps
-**outside part**                                          **821 ps**
-inside part, worst of the eight (``u_slice0``)            305 ps
-window for the budget                                     821 to 905 ps
-**budget**                                                **820 ps**
-budget in the slice's constraints now                     820 ps
-margin to the outside part                                -1 ps
-margin to the inside part                                 85 ps
-top path fitted over the eight placements                 412 ps + 0.64 ps/um
-worst flat setup slack, slow corner                       +180 ps, ``u_slice6``
-worst flat hold slack, fast corner                        +87 ps, ``u_slice4``
+worst placement                                           ``u_slice7``
+distance from the pin to the event register               486 um
+top path at that distance                                 711 ps
+event register setup                                      45 ps
+clock offset                                              23 ps
+**outside part**                                          **779 ps**
+inside part, worst of the eight (``u_slice3``)            283 ps
+window for the budget                                     779 to 927 ps
+**budget**                                                **860 ps**
+budget in the slice's constraints now                     860 ps
+margin to the outside part                                81 ps
+margin to the inside part                                 67 ps
+top path fitted over the eight placements                 360 ps + 0.78 ps/um
+worst flat setup slack, slow corner                       +246 ps, ``u_slice4``
+worst flat hold slack, fast corner                        +73 ps, ``u_slice0``
 ========================================================= =====================
 
-The events budget does not hold in every placement either, and this miss is
-open. The outside part of ``u_slice6`` is 1 ps over the budget. It is the only
-instance over it, and the next is ``u_slice2`` with 745 ps. The flat timing
-still meets setup on this link, because the slice's inside part leaves room in
-the cycle. A budget of 860 ps would sit in the middle of the window (821 to
-905 ps). As for the wake link, a new budget means closing the slice and laying
-out the top again, which was not done in this run, so the views keep the
-budget of 820 ps.
+The events budget holds in every placement. It is 81 ps above the outside
+part of ``u_slice7`` and 67 ps below the window's upper end, which the inside
+part of ``u_slice3`` sets.
 
-The worst bit is a pool-short bit. The pool-short registers of every slice
-stand at the south end of the port block, between 28 and 34 um above the
-die's south edge, so the pool-short bits of ``u_slice6`` run from its pins
-at 159 and 161 um down to 29 and 31 um. The fitted line therefore says
-little about the wire of this group.
+The top path of this group follows the distance only loosely. ``u_slice4``
+is 131 um from its event registers and has a top path of 670 ps, more than
+``u_slice5`` at 259 um with 495 ps and ``u_slice3`` at 404 um with 637 ps, so
+the fitted line says little about the wire of this group.
 
 
 Reset
@@ -275,21 +270,21 @@ Reset
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice6``
-distance from the reset register to the pin               318 um
-top path at that distance                                 440 ps
-reset register clock to output                            103 ps
-clock offset                                              33 ps
-**outside part**                                          **576 ps**
-inside part, worst of the eight (``u_slice5``)            432 ps
-window for the budget                                     576 to 778 ps
+worst placement                                           ``u_slice5``
+distance from the reset register to the pin               206 um
+top path at that distance                                 456 ps
+reset register clock to output                            94 ps
+clock offset                                              34 ps
+**outside part**                                          **584 ps**
+inside part, worst of the eight (``u_slice6``)            441 ps
+window for the budget                                     584 to 769 ps
 **budget**                                                **680 ps**
 budget in the slice's constraints now                     680 ps
-margin to the outside part                                104 ps
-margin to the inside part                                 98 ps
-top path fitted over the eight placements                 235 ps + 0.34 ps/um
-worst flat setup slack, slow corner                       +203 ps, ``u_slice6``
-worst flat hold slack, fast corner                        +96 ps, ``u_slice0``
+margin to the outside part                                96 ps
+margin to the inside part                                 89 ps
+top path fitted over the eight placements                 238 ps + 0.41 ps/um
+worst flat setup slack, slow corner                       +187 ps, ``u_slice5``
+worst flat hold slack, fast corner                        +115 ps, ``u_slice0``
 ========================================================= =====================
 
 The inside part of the reset is the buffer tree that takes ``rst_n`` to every
@@ -303,10 +298,7 @@ The flat run measures, for every slice pin, the outside part of its worst
 late path, clock offset included, and the inside part of the same path. The
 tables give the worst of each group for each instance, in ps, at the slow
 corner. Every inside part is at most the 1,210 ps less the budget, and every
-outside part is at most the budget except those of the wake link for
-``u_slice1``, ``u_slice2``, ``u_slice3`` and ``u_slice7`` (up to 806 ps
-against 760 ps) and that of the events for ``u_slice6`` (821 ps against
-820 ps).
+outside part is at most the budget.
 
 Outside parts:
 
@@ -314,15 +306,15 @@ Outside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 306     427   203         118     353    317
-``u_slice1`` 833     766   447         213     657    564
-``u_slice2`` 806     780   558         703     745    367
-``u_slice3`` 839     772   688         651     680    449
-``u_slice4`` 262     292   186         169     722    354
-``u_slice5`` 602     680   396         142     549    498
-``u_slice6`` 803     749   557         759     821    576
-``u_slice7`` 828     806   688         509     684    544
-budget       930     760   820         890     820    680
+``u_slice0`` 216     426   207         141     255    321
+``u_slice1`` 817     740   702         712     608    575
+``u_slice2`` 813     773   657         629     703    438
+``u_slice3`` 799     749   683         558     705    571
+``u_slice4`` 301     277   194         148     740    346
+``u_slice5`` 585     755   543         369     566    584
+``u_slice6`` 784     774   659         568     733    518
+``u_slice7`` 822     811   625         683     779    500
+budget       930     860   820         890     860    680
 ============ ======= ===== =========== ======= ====== =====
 
 Inside parts:
@@ -331,22 +323,22 @@ Inside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 232     303   326         235     305    430
-``u_slice1`` 237     296   324         237     297    431
-``u_slice2`` 242     294   322         245     290    431
-``u_slice3`` 238     299   312         247     304    429
-``u_slice4`` 237     300   323         236     283    431
-``u_slice5`` 238     289   324         240     293    432
-``u_slice6`` 239     303   316         243     287    431
-``u_slice7`` 240     283   316         239     296    430
-1,210 less   280     450   390         320     390    530
+``u_slice0`` 229     274   289         197     270    441
+``u_slice1`` 229     272   290         206     266    432
+``u_slice2`` 234     269   292         215     279    439
+``u_slice3`` 233     279   294         214     283    434
+``u_slice4`` 226     268   287         197     266    440
+``u_slice5`` 236     270   283         215     274    439
+``u_slice6`` 236     276   292         208     281    441
+``u_slice7`` 233     263   290         208     273    439
+1,210 less   280     350   390         320     350    530
 the budget
 ============ ======= ===== =========== ======= ====== =====
 
 At the fast corner every outside and inside part is smaller than at the slow
 corner. The minimum delays stay at 0. The flat hold slack of every group and
 instance is positive at both corners in both modes, and is least for the
-request link of ``u_slice0`` at the fast corner (+37 ps).
+request link of ``u_slice0`` at the fast corner (+34 ps).
 
 The figures are refreshed with the flat timing and bus plan commands
 (``make flat-timing bus-plan``).

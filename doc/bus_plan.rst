@@ -21,18 +21,19 @@ of the acquire-to-grant count at which the station is written.
 ==== ==================== =================================== ====== ==================== ==========
 Edge Station              Registers                           Level  Place                x, y (um)
 ==== ==================== =================================== ====== ==================== ==========
-1    skid buffer          ``u_portN.head``, ``u_portN.spare`` top    port block           1 to 19,
-                                                                                          30 to 191
-2    link register        ``u_req_xbar.link_data``,           top    port block           9 to 28,
-                          ``u_req_xbar.link_valid``                                       34 to 202
-3    slice input register ``in_request``, ``in_valid``        slice  west and south edges 1 to 83,
-                                                                                          11 to 78
-6    slice wake register  ``u_wake.wake_data``,               slice  along the south edge 38 to 57,
-                          ``u_wake.wake_valid``                                           7 to 12
+1    skid buffer          ``u_portN.head``, ``u_portN.spare`` top    port block           1 to 20,
+                                                                                          31 to 190
+2    link register        ``u_req_xbar.link_data``,           top    port block           11 to 27,
+                          ``u_req_xbar.link_valid``                                       33 to 199
+3    slice input register ``in_request``, ``in_valid``        slice  west edge, northwest 1 to 86,
+                                                                     corner and south     9 to 92
+                                                                     edge
+6    slice wake register  ``u_wake.wake_data``,               slice  along the south edge 31 to 60,
+                          ``u_wake.wake_valid``                                           6 to 12
 7    top wake buffer      ``u_wake_xbar.g_slice[s].entry``    top    port block           1 to 28,
-                                                                                          85 to 148
-8    wake output register ``u_wake_xbar.wake_data``,          top    port block           1 to 11,
-                          ``u_wake_xbar.wake_valid``                                      97 to 181
+                                                                                          84 to 148
+8    wake output register ``u_wake_xbar.wake_data``,          top    port block           1 to 12,
+                          ``u_wake_xbar.wake_valid``                                      88 to 180
 ==== ==================== =================================== ====== ==================== ==========
 
 A request bus runs from port N's skid buffer through the request crossbar to
@@ -51,13 +52,13 @@ The slice's link pins are on M4 at its west edge. The router's settings hold
 the nets at those pins to M6 and M7, so the links leave and reach the slices
 there and run over the slices on those layers. Between repeaters the router
 is free to use M2 to M7, and it drops to the lower layers where a repeater
-stands in a channel or in the port block. Over all link bits, 57% of the wire
-lies on M6 and M7 (39% and 18%), 16% on M4 and the rest on M2, M3 and M5. The
-share of each link is given in the tables below. The steps inside the port
-block and the slice reset use M2 to M7 as the router chooses, and the slice
-itself routes on M2 to M5. M8 and M9 carry the top's supply grid. The via
-stacks that join it to M5 keep M6 and M7 at their least width, to meet the
-design rules of those layers.
+stands in a channel or in the port block. Over all link bits, 39% of the wire
+lies on M6, 16% on M7, 19% on M4 and the rest on M2, M3 and M5. The share of
+each link is given in the tables below. The steps inside the port block and
+the slice reset use M2 to M7 as the router chooses, and the slice itself
+routes on M2 to M5. M8 and M9 carry the top's supply grid. The via stacks that
+join it to M5 keep M6 and M7 at their least width, to meet the design rules of
+those layers.
 
 
 Links and repeater sites
@@ -68,10 +69,10 @@ block fills the west 30 um of the die, and the slices stand in four columns
 whose west edges are 30, 144.768, 259.536 and 374.304 um from the die's west
 edge. Channel 1 lies between the first and the second column, channel 2
 between the second and the third, and channel 3 between the third and the
-fourth, each 11.52 um wide. The clock channel,
-11.544 um high, lies between the rows, and a margin 4.056 um high runs along
-the south edge. Outside the port block, repeaters can only be placed in these,
-because the slices are hard blocks.
+fourth, each 11.52 um wide. The clock channel, 11.544 um high, lies between
+the rows, and a margin 4.056 um high runs along the south edge. Outside the
+port block, repeaters can only be placed in these, because the slices are
+hard blocks.
 
 The cell at each link pin of a slice is held at the port block's east edge,
 level with the pin, through global placement. The links of both rows
@@ -90,46 +91,46 @@ Slice        Row  Distance Repeaters Longest Port  Ch. 1 Ch. 2 Ch. 3 Clock  Sout
                   (um)     a bit     wire    block                   ch.    edge
                                      (um)
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
-``u_slice0`` MX   34       1 to 4    32      65    0     0     0     1      0     M2 8%, M3 23%, M4 23%, M5 26%, M6 15%, M7 5%
-``u_slice1`` MX   151      5 to 16   107     159   41    0     0     114    71    M2 16%, M3 7%, M4 18%, M5 6%, M6 32%, M7 21%
-``u_slice2`` MX   272      10 to 17  113     197   14    36    0     119    136   M2 17%, M3 7%, M4 19%, M5 8%, M6 29%, M7 20%
-``u_slice3`` MX   395      10 to 17  122     171   55    72    63    93     76    M2 9%, M3 5%, M4 10%, M5 7%, M6 52%, M7 17%
-``u_slice4`` R0   57       2 to 3    54      75    0     0     0     0      0     M2 3%, M3 21%, M4 3%, M5 48%, M6 7%, M7 18%
-``u_slice5`` R0   153      6 to 10   112     171   80    0     0     45     0     M2 7%, M3 8%, M4 7%, M5 13%, M6 47%, M7 17%
-``u_slice6`` R0   260      6 to 17   142     214   91    92    0     58     0     M2 6%, M3 12%, M4 7%, M5 14%, M6 41%, M7 20%
-``u_slice7`` R0   403      7 to 24   125     203   65    77    83    110    0     M2 4%, M3 7%, M4 6%, M5 9%, M6 52%, M7 21%
+``u_slice0`` MX   39       1 to 2    35      66    0     0     0     0      0     M2 6%, M3 24%, M4 27%, M5 28%, M6 15%
+``u_slice1`` MX   149      6 to 16   108     163   52    0     0     69     81    M2 14%, M3 8%, M4 16%, M5 8%, M6 37%, M7 17%
+``u_slice2`` MX   278      10 to 18  114     177   36    41    0     137    115   M2 14%, M3 6%, M4 22%, M5 7%, M6 32%, M7 18%
+``u_slice3`` MX   393      9 to 19   112     150   47    37    44    129    112   M2 13%, M3 5%, M4 22%, M5 4%, M6 44%, M7 13%
+``u_slice4`` R0   70       2 to 4    44      82    0     0     0     0      0     M2 3%, M3 27%, M4 3%, M5 51%, M6 6%, M7 9%
+``u_slice5`` R0   158      6 to 10   107     158   61    0     0     62     0     M2 7%, M3 6%, M4 10%, M5 14%, M6 46%, M7 17%
+``u_slice6`` R0   256      9 to 19   113     201   113   102   0     53     0     M2 7%, M3 7%, M4 11%, M5 12%, M6 46%, M7 17%
+``u_slice7`` R0   407      10 to 21  114     175   94    92    94    71     0     M2 4%, M3 6%, M4 10%, M5 8%, M6 56%, M7 17%
 ============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
 
 Wake links (27 bits):
 
-============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
+============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== =============================================
 Slice        Row  Distance Repeaters Longest Port  Ch. 1 Ch. 2 Ch. 3 Clock  South Layers (share of wire)
                   (um)     a bit     wire    block                   ch.    edge
                                      (um)
-============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
-``u_slice0`` MX   32       0 to 6    55      0     0     0     0     33     0     M6 53%, M7 45%
-``u_slice1`` MX   157      5 to 14   121     4     20    0     0     200    28    M2 20%, M3 5%, M4 21%, M5 4%, M6 33%, M7 16%
-``u_slice2`` MX   275      8 to 16   113     3     5     23    0     231    19    M2 19%, M3 4%, M4 30%, M5 3%, M6 32%, M7 13%
-``u_slice3`` MX   383      9 to 16   133     2     3     12    42    173    83    M2 18%, M3 2%, M4 29%, M5 3%, M6 30%, M7 17%
-``u_slice4`` R0   23       0         23      0     0     0     0     0      0     M4 2%, M6 68%, M7 29%
-``u_slice5`` R0   139      6 to 11   62      0     13    0     0     215    0     M2 21%, M3 7%, M4 26%, M5 4%, M6 32%, M7 10%
-``u_slice6`` R0   259      9 to 16   113     0     22    64    0     220    0     M2 15%, M3 9%, M4 24%, M5 7%, M6 29%, M7 16%
-``u_slice7`` R0   380      10 to 20  115     0     30    40    56    244    0     M2 15%, M3 5%, M4 20%, M5 4%, M6 44%, M7 12%
-============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== ============================================
+============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== =============================================
+``u_slice0`` MX   33       0 to 3    33      0     0     0     0     3      0     M4 2%, M6 47%, M7 50%
+``u_slice1`` MX   157      6 to 17   121     5     28    0     0     227    40    M2 24%, M3 7%, M4 21%, M5 3%, M6 30%, M7 15%
+``u_slice2`` MX   273      8 to 16   120     1     12    15    0     262    6     M2 23%, M3 4%, M4 25%, M5 3%, M6 36%, M7 9%
+``u_slice3`` MX   391      6 to 19   133     4     13    12    23    239    42    M2 18%, M3 5%, M4 30%, M5 3%, M6 33%, M7 11%
+``u_slice4`` R0   19       0         19      0     0     0     0     0      0     M4 2%, M6 79%, M7 17%
+``u_slice5`` R0   153      8 to 14   67      1     35    0     0     281    0     M2 14%, M3 6%, M4 25%, M5 5%, M6 38%, M7 13%
+``u_slice6`` R0   262      7 to 15   216     0     37    85    0     197    0     M2 15%, M3 10%, M4 17%, M5 5%, M6 33%, M7 19%
+``u_slice7`` R0   379      6 to 21   127     4     22    32    47    250    0     M2 16%, M3 5%, M4 25%, M5 5%, M6 36%, M7 12%
+============ ==== ======== ========= ======= ===== ===== ===== ===== ====== ===== =============================================
 
 The narrow links go the same way, with these distances and repeaters a bit:
 
 ============ ================ ================ ================ ================
 Slice        Wake credit      Request credit   Events           Reset
 ============ ================ ================ ================ ================
-``u_slice0`` 31 um, 2         2 um, 0          54 um, 0 to 5    88 um, 4
-``u_slice1`` 145 um, 7        119 um, 1        172 um, 8 to 11  202 um, 9
-``u_slice2`` 258 um, 10       235 um, 13       285 um, 13 to 14 326 um, 6
-``u_slice3`` 377 um, 14       351 um, 11       401 um, 13 to 18 432 um, 8
-``u_slice4`` 11 um, 2         3 um, 0          133 um, 0 to 15  89 um, 5
-``u_slice5`` 131 um, 6        119 um, 1        251 um, 6 to 13  203 um, 8
-``u_slice6`` 244 um, 9        235 um, 14       364 um, 10 to 17 318 um, 9
-``u_slice7`` 360 um, 13       351 um, 10       480 um, 11 to 17 520 um, 9
+``u_slice0`` 42 um, 2         2 um, 0          45 um, 0 to 6    91 um, 4
+``u_slice1`` 155 um, 13       119 um, 13       169 um, 4 to 12  206 um, 10
+``u_slice2`` 267 um, 15       235 um, 8        288 um, 13 to 14 358 um, 7
+``u_slice3`` 381 um, 16       351 um, 9        404 um, 11 to 17 435 um, 12
+``u_slice4`` 22 um, 2         2 um, 0          131 um, 0 to 15  91 um, 5
+``u_slice5`` 141 um, 9        118 um, 6        259 um, 5 to 13  206 um, 10
+``u_slice6`` 249 um, 13       235 um, 14       369 um, 12 to 20 408 um, 8
+``u_slice7`` 365 um, 13       352 um, 10       486 um, 10 to 20 439 um, 11
 ============ ================ ================ ================ ================
 
 Slice feedthroughs: none. No top net runs from one slice's pin to another
@@ -151,38 +152,38 @@ Request buses (setup / hold, ps):
 Bus                Port to skid    Skid buffer to    Request link     Bus
                    buffer          link register     and credit
 ================== =============== ================= ================ =========
-req0 to u_slice0   10 / 54         212 / 146         723 / 37         10 / 37
-req0 to u_slice1   10 / 54         181 / 139         197 / 111        10 / 54
-req0 to u_slice2   10 / 54         228 / 136         184 / 209        10 / 54
-req0 to u_slice3   10 / 54         219 / 124         189 / 208        10 / 54
-req0 to u_slice4   10 / 54         266 / 66          724 / 38         10 / 38
-req0 to u_slice5   10 / 54         291 / 71          388 / 120        10 / 54
-req0 to u_slice6   10 / 54         256 / 85          189 / 161        10 / 54
-req0 to u_slice7   10 / 54         235 / 67          174 / 191        10 / 54
-req1 to u_slice0   22 / 44         193 / 107         723 / 37         22 / 37
-req1 to u_slice1   22 / 44         186 / 122         197 / 111        22 / 44
-req1 to u_slice2   22 / 44         237 / 113         184 / 209        22 / 44
-req1 to u_slice3   22 / 44         228 / 89          189 / 208        22 / 44
-req1 to u_slice4   22 / 44         243 / 76          724 / 38         22 / 38
-req1 to u_slice5   22 / 44         317 / 74          388 / 120        22 / 44
-req1 to u_slice6   22 / 44         254 / 66          189 / 161        22 / 44
-req1 to u_slice7   22 / 44         212 / 81          174 / 191        22 / 44
-req2 to u_slice0   11 / 54         202 / 55          723 / 37         11 / 37
-req2 to u_slice1   11 / 54         230 / 68          197 / 111        11 / 54
-req2 to u_slice2   11 / 54         251 / 69          184 / 209        11 / 54
-req2 to u_slice3   11 / 54         248 / 64          189 / 208        11 / 54
-req2 to u_slice4   11 / 54         221 / 156         724 / 38         11 / 38
-req2 to u_slice5   11 / 54         261 / 151         388 / 120        11 / 54
-req2 to u_slice6   11 / 54         230 / 127         189 / 161        11 / 54
-req2 to u_slice7   11 / 54         197 / 160         174 / 191        11 / 54
-req3 to u_slice0   30 / 54         231 / 83          723 / 37         30 / 37
-req3 to u_slice1   30 / 54         231 / 71          197 / 111        30 / 54
-req3 to u_slice2   30 / 54         246 / 75          184 / 209        30 / 54
-req3 to u_slice3   30 / 54         268 / 82          189 / 208        30 / 54
-req3 to u_slice4   30 / 54         237 / 169         724 / 38         30 / 38
-req3 to u_slice5   30 / 54         262 / 162         388 / 120        30 / 54
-req3 to u_slice6   30 / 54         216 / 112         189 / 161        30 / 54
-req3 to u_slice7   30 / 54         193 / 164         174 / 191        30 / 54
+req0 to u_slice0   12 / 37         263 / 135         790 / 34         12 / 34
+req0 to u_slice1   12 / 37         230 / 122         198 / 107        12 / 37
+req0 to u_slice2   12 / 37         250 / 126         206 / 245        12 / 37
+req0 to u_slice3   12 / 37         284 / 127         209 / 211        12 / 37
+req0 to u_slice4   12 / 37         327 / 65          731 / 48         12 / 37
+req0 to u_slice5   12 / 37         341 / 76          431 / 123        12 / 37
+req0 to u_slice6   12 / 37         299 / 85          228 / 190        12 / 37
+req0 to u_slice7   12 / 37         269 / 65          202 / 202        12 / 37
+req1 to u_slice0   13 / 36         252 / 102         790 / 34         13 / 34
+req1 to u_slice1   13 / 36         263 / 97          198 / 107        13 / 36
+req1 to u_slice2   13 / 36         279 / 90          206 / 245        13 / 36
+req1 to u_slice3   13 / 36         301 / 83          209 / 211        13 / 36
+req1 to u_slice4   13 / 36         300 / 77          731 / 48         13 / 36
+req1 to u_slice5   13 / 36         360 / 75          431 / 123        13 / 36
+req1 to u_slice6   13 / 36         276 / 17          228 / 190        13 / 17
+req1 to u_slice7   13 / 36         255 / 75          202 / 202        13 / 36
+req2 to u_slice0   11 / 42         284 / 59          790 / 34         11 / 34
+req2 to u_slice1   11 / 42         273 / 76          198 / 107        11 / 42
+req2 to u_slice2   11 / 42         277 / 75          206 / 245        11 / 42
+req2 to u_slice3   11 / 42         324 / 80          209 / 211        11 / 42
+req2 to u_slice4   11 / 42         231 / 157         731 / 48         11 / 42
+req2 to u_slice5   11 / 42         304 / 152         431 / 123        11 / 42
+req2 to u_slice6   11 / 42         213 / 114         228 / 190        11 / 42
+req2 to u_slice7   11 / 42         226 / 160         202 / 202        11 / 42
+req3 to u_slice0   12 / 43         316 / 74          790 / 34         12 / 34
+req3 to u_slice1   12 / 43         290 / 71          198 / 107        12 / 43
+req3 to u_slice2   12 / 43         293 / 73          206 / 245        12 / 43
+req3 to u_slice3   12 / 43         316 / 90          209 / 211        12 / 43
+req3 to u_slice4   12 / 43         271 / 160         731 / 48         12 / 43
+req3 to u_slice5   12 / 43         299 / 157         431 / 123        12 / 43
+req3 to u_slice6   12 / 43         245 / 114         228 / 190        12 / 43
+req3 to u_slice7   12 / 43         212 / 160         202 / 202        12 / 43
 ================== =============== ================= ================ =========
 
 Wake buses (setup / hold, ps):
@@ -191,76 +192,78 @@ Wake buses (setup / hold, ps):
 Bus                Wake link and   Wake buffer to    Output register  Bus
                    credit          output register   to port
 ================== =============== ================= ================ =========
-u_slice0 to wake0  504 / 72        147 / 81          76 / 99          76 / 72
-u_slice1 to wake0  180 / 181       142 / 86          76 / 99          76 / 86
-u_slice2 to wake0  164 / 231       138 / 72          76 / 99          76 / 72
-u_slice3 to wake0  172 / 294       142 / 79          76 / 99          76 / 79
-u_slice4 to wake0  643 / 65        146 / 47          76 / 99          76 / 47
-u_slice5 to wake0  254 / 160       161 / 57          76 / 99          76 / 57
-u_slice6 to wake0  200 / 228       159 / 56          76 / 99          76 / 56
-u_slice7 to wake0  153 / 274       158 / 41          76 / 99          76 / 41
-u_slice0 to wake1  504 / 72        130 / 88          110 / 44         110 / 44
-u_slice1 to wake1  180 / 181       128 / 94          110 / 44         110 / 44
-u_slice2 to wake1  164 / 231       115 / 74          110 / 44         110 / 44
-u_slice3 to wake1  172 / 294       117 / 80          110 / 44         110 / 44
-u_slice4 to wake1  643 / 65        124 / 72          110 / 44         110 / 44
-u_slice5 to wake1  254 / 160       116 / 56          110 / 44         110 / 44
-u_slice6 to wake1  200 / 228       126 / 28          110 / 44         110 / 28
-u_slice7 to wake1  153 / 274       142 / 71          110 / 44         110 / 44
-u_slice0 to wake2  504 / 72        113 / 76          52 / 46          52 / 46
-u_slice1 to wake2  180 / 181       126 / 85          52 / 46          52 / 46
-u_slice2 to wake2  164 / 231       122 / 22          52 / 46          52 / 22
-u_slice3 to wake2  172 / 294       128 / 75          52 / 46          52 / 46
-u_slice4 to wake2  643 / 65        113 / 70          52 / 46          52 / 46
-u_slice5 to wake2  254 / 160       136 / 66          52 / 46          52 / 46
-u_slice6 to wake2  200 / 228       121 / 66          52 / 46          52 / 46
-u_slice7 to wake2  153 / 274       128 / 72          52 / 46          52 / 46
-u_slice0 to wake3  504 / 72        154 / 75          100 / 81         100 / 72
-u_slice1 to wake3  180 / 181       147 / 70          100 / 81         100 / 70
-u_slice2 to wake3  164 / 231       154 / 27          100 / 81         100 / 27
-u_slice3 to wake3  172 / 294       154 / 25          100 / 81         100 / 25
-u_slice4 to wake3  643 / 65        156 / 71          100 / 81         100 / 65
-u_slice5 to wake3  254 / 160       146 / 69          100 / 81         100 / 69
-u_slice6 to wake3  200 / 228       152 / 66          100 / 81         100 / 66
-u_slice7 to wake3  153 / 274       161 / 69          100 / 81         100 / 69
+u_slice0 to wake0  545 / 55        138 / 85          67 / 107         67 / 55
+u_slice1 to wake0  206 / 201       154 / 89          67 / 107         67 / 89
+u_slice2 to wake0  185 / 274       129 / 72          67 / 107         67 / 72
+u_slice3 to wake0  222 / 232       136 / 73          67 / 107         67 / 73
+u_slice4 to wake0  699 / 47        182 / 55          67 / 107         67 / 47
+u_slice5 to wake0  212 / 200       173 / 21          67 / 107         67 / 21
+u_slice6 to wake0  188 / 256       164 / 68          67 / 107         67 / 68
+u_slice7 to wake0  156 / 236       158 / 52          67 / 107         67 / 52
+u_slice0 to wake1  545 / 55        144 / 85          51 / 39          51 / 39
+u_slice1 to wake1  206 / 201       159 / 88          51 / 39          51 / 39
+u_slice2 to wake1  185 / 274       146 / 75          51 / 39          51 / 39
+u_slice3 to wake1  222 / 232       153 / 79          51 / 39          51 / 39
+u_slice4 to wake1  699 / 47        164 / 62          51 / 39          51 / 39
+u_slice5 to wake1  212 / 200       150 / 38          51 / 39          51 / 38
+u_slice6 to wake1  188 / 256       169 / 71          51 / 39          51 / 39
+u_slice7 to wake1  156 / 236       144 / 65          51 / 39          51 / 39
+u_slice0 to wake2  545 / 55        123 / 72          62 / 46          62 / 46
+u_slice1 to wake2  206 / 201       155 / 77          62 / 46          62 / 46
+u_slice2 to wake2  185 / 274       135 / 70          62 / 46          62 / 46
+u_slice3 to wake2  222 / 232       152 / 24          62 / 46          62 / 24
+u_slice4 to wake2  699 / 47        162 / 65          62 / 46          62 / 46
+u_slice5 to wake2  212 / 200       151 / 63          62 / 46          62 / 46
+u_slice6 to wake2  188 / 256       128 / 62          62 / 46          62 / 46
+u_slice7 to wake2  156 / 236       138 / 57          62 / 46          62 / 46
+u_slice0 to wake3  545 / 55        151 / 70          58 / 100         58 / 55
+u_slice1 to wake3  206 / 201       154 / 71          58 / 100         58 / 71
+u_slice2 to wake3  185 / 274       160 / 53          58 / 100         58 / 53
+u_slice3 to wake3  222 / 232       168 / 22          58 / 100         58 / 22
+u_slice4 to wake3  699 / 47        165 / 70          58 / 100         58 / 47
+u_slice5 to wake3  212 / 200       160 / 71          58 / 100         58 / 71
+u_slice6 to wake3  188 / 256       172 / 70          58 / 100         58 / 70
+u_slice7 to wake3  156 / 236       155 / 57          58 / 100         58 / 57
 ================== =============== ================= ================ =========
 
-Setup and hold are met on every bus. The least setup slack is 10 ps, at
-request port 0's step into its skid buffer, and the least hold slack is 22
-ps, from the wake buffer of ``u_slice2`` to the output register of core 2.
-The port steps have the least setup slack of all steps, and their paths pass
-through the buffer that every top port has. The request links meet setup
-with at least 174 ps and the wake links with at least 153 ps, both to
-``u_slice7``.
+Setup and hold are met on every bus. The least setup slack is 11 ps, at
+request port 2's step into its skid buffer, and the least hold slack is 17 ps,
+at request port 1's step from its skid buffer to the link register of
+``u_slice6``. The port steps have the least setup slack of all steps, and
+their paths pass through the buffer that every top port has. The request links
+meet setup with at least 198 ps, to ``u_slice1``, and the wake links with at
+least 156 ps, to ``u_slice7``, both with their credits.
 
 The flat run as a whole meets setup and hold at both corners in both modes:
 
 ===== ====== ========== ========= ==================
 Mode  Corner Setup (ps) Hold (ps) Failing endpoints
 ===== ====== ========== ========= ==================
-func  slow   +9.6       +38.1     0
-func  fast   +217.0     +11.1     0
-shift slow   +1,078.7   +38.1     0
-shift fast   +1,165.2   +11.1     0
+func  slow   +11        +41       0
+func  fast   +236       +12       0
+shift slow   +1,048     +41       0
+shift fast   +1,147     +12       0
 ===== ====== ========== ========= ==================
 
-The worst setup path of the functional mode is the one above, from
-``req0_data[35]`` into port 0's skid buffer (``u_port0.head_slice[1]``). The
-least hold slack of both modes lies on a scan path from the request
-crossbar's pointer for ``u_slice6`` (``u_req_xbar.g_slice[6].pointer[0]``) to
-the scan input of ``u_port1.head[9]``, which is not a step of any bus. The
-clock tree's insertion delay is 538.9 ps at the slow corner (634.5 ps
-through the AXI gate), and its skew is 21.2 ps at the slow corner and
-45.5 ps at the fast corner.
+The worst setup path of the functional mode is the one above, from the port
+``req2_data[28]`` to ``u_port2.head_slice[1]``. The least hold slack of both
+modes lies on scan paths, which are steps of no bus. At the slow corner it is
+41 ps, inside every slice, from ``u_queue.entry[129]`` to the scan input of
+``u_queue.entry[92]``. At the fast corner it is 12 ps, in the top, from
+``u_req_xbar.link_data[188]`` to the scan input of
+``u_req_xbar.link_data[191]``. The clock tree's insertion delay is 543 ps at
+the slow corner (633 ps through the AXI gate), and its skew is 24 ps at the
+slow corner and 45 ps at the fast corner.
 
 
 Status of the figures
 ---------------------
 
-The figures come from run r4's final views, the flat timing of the routed
+The figures come from run r6's final views, the flat timing of the routed
 views of both levels with the extracted parasitics of each, and with the
 clocks of both built trees. In these views every top port has a buffer, and
-the routed top is repaired to a setup margin of 15 ps. Repeater places and layer shares are those of the top's
-detailed routes. The SRAMs have a typical view only, derated by 10% each way,
-so paths through them remain estimates. The figures are refreshed with the
-flat timing and bus plan commands (``make flat-timing bus-plan``).
+the routed top is repaired to a setup margin of 15 ps. Repeater places and
+layer shares are those of the top's detailed routes. The SRAMs have a typical
+view only, derated by 10% each way, so paths through them remain estimates.
+The figures are refreshed with the flat timing and bus plan commands
+(``make flat-timing bus-plan``).
