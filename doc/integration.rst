@@ -46,10 +46,26 @@ up to 100 MHz. There are 36 scan chains, ``scan_in[4s+3:4s]`` to
 flops. The reset synchronizers are not on the chains, and in test mode the
 reset pins act directly.
 
+Power
+-----
+
+The block has one supply, VDD and VSS, whose pins are the top's M9 straps:
+1.6 um wide and 25 um apart for each rail, VDD at x = 7.2 + 25k um and VSS
+at x = 4.0 + 25k um from the die's southwest corner, over the whole height.
+The chip's upper grid must feed them from bumps 50 um apart in both
+directions for each rail. The drop figures of the documents assume a bump as
+a 16 um pad on one strap of its rail, VDD bumps at (7.2 + 50i, 25 + 50j) um
+and VSS bumps at (29.0 + 50i, 25 + 50j) um. A sparser feed, or bumps fed at a
+single point, raises the top's drop above its 2% share (see the Yuma-PLU
+plan, Power grid).
+
 Hand-off views
 --------------
 
-The hand-off views (GDS, flat netlist, slice abstract, Liberty, SPEF and SDC)
-are built by ``make`` from a routed layout, which does not exist yet. Until
-then the placed databases and the constraints by mode in ``constraints/`` are
-the only views.
+``make final-yuma_plu`` builds the hand-off views from the committed files:
+for the top, the routed DEF, the netlist, the SPEF, the SDC and the merged GDS
+in ``build/yuma_plu/final``, and for the slice the same in
+``build/plu_slice/final`` with its abstract in ``build/plu_slice/abstract``
+(LEF and one Liberty view for each corner). The flat netlist is the top's
+netlist together with the slice's. The constraints by mode are in
+``constraints/``.
