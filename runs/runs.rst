@@ -154,3 +154,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 186,502 cells
      - `First full pass of both levels <r4_first_full_pass.rst>`_
+   * - r5
+     - e546118
+     - both
+     - GDS, flat timing, IR check alone
+     - +28.3 flat
+     - 0
+     - +10.5 flat
+     - 0
+     - 0
+     - see r6
+     - `Slice supply pins and the top's drop <r5_supply_pins.rst>`_
+   * - r6
+     - f857909, then bd76f4f
+     - both
+     - make signoff: GDS, both sign-off runs, flat timing, own checks
+     - +7.8 top, +35.1 slice, +11.1 flat
+     - 0
+     - +11.2 top, +12.4 slice, +11.8 flat
+     - 0
+     - 136 (f857909), then 0
+     - 185,135 cells
+     - `Whole sign-off from a clean checkout <r6_whole_signoff.rst>`_

@@ -4,33 +4,33 @@ plu_slice,bench_hot_bank_stall_pct,86.28
 plu_slice,bench_ops_per_cycle,4
 plu_slice,bench_random_ops_per_cycle,3.87
 plu_slice,bench_release_wake_cycles,10
-plu_slice,cell_area_um2,2718.48
+plu_slice,cell_area_um2,2751.17
 plu_slice,core_area_um2,10927.8
 plu_slice,die_area_um2,10927.8
 plu_slice,excepted_endpoints,0
 plu_slice,exceptions,4
-plu_slice,hold_slack_ns,0.012942
+plu_slice,hold_slack_ns,0.01237
 plu_slice,period_ns,1.25
-plu_slice,power_mw,22.6362
-plu_slice,setup_slack_ns,0.030417
-plu_slice,synth_cells,17637
+plu_slice,power_mw,22.746
+plu_slice,setup_slack_ns,0.035107
+plu_slice,synth_cells,17405
 plu_slice,timed_endpoints,11000
-plu_slice,wire_length_um,157026
+plu_slice,wire_length_um,154713
 yuma_plu,bench_acquire_grant_cycles,8
 yuma_plu,bench_hot_bank_stall_pct,86.28
 yuma_plu,bench_ops_per_cycle,4
 yuma_plu,bench_random_ops_per_cycle,3.87
 yuma_plu,bench_release_wake_cycles,10
-yuma_plu,cell_area_um2,3760.97
+yuma_plu,cell_area_um2,3738.56
 yuma_plu,core_area_um2,109395
 yuma_plu,die_area_um2,109395
 yuma_plu,excepted_endpoints,28
 yuma_plu,exceptions,8
-yuma_plu,hold_slack_ns,0.011376
+yuma_plu,hold_slack_ns,0.011164
 yuma_plu,max_delays_ns,1.25
 yuma_plu,period_ns,1.25
-yuma_plu,power_mw,8.69052
-yuma_plu,setup_slack_ns,0.011254
+yuma_plu,power_mw,190.582
+yuma_plu,setup_slack_ns,0.007809
 yuma_plu,synth_cells,16033
 yuma_plu,timed_endpoints,14210
-yuma_plu,wire_length_um,407941
+yuma_plu,wire_length_um,404077
