@@ -27,7 +27,9 @@ All figures come from run r6 (`runs/r6_whole_signoff.rst`): the routed levels
 that `make signoff` built from commit bd76f4f, the whole sign-off run of each
 level on them, their flat timing across both levels from extracted
 parasitics, the scan shift of their netlists and the project's target checks.
-SRAM timing rests on the macros' typical-only model with 10% derates, so every
+The commits after bd76f4f change only documents and run records, so the
+current files build the same layouts. CI on commit 924e404 passed in 7.4
+minutes. SRAM timing rests on the macros' typical-only model with 10% derates, so every
 figure that involves an SRAM is an estimate, and so are the SRAMs' power and
 the IR drop that follows from it.
 
