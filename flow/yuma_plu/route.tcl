@@ -54,29 +54,4 @@ detailed_placement
 check_placement -verbose
 global_route -allow_congestion
 
-# detailed route
-detailed_route -output_drc $::env(RESULTS_DIR)/6_route.drc.rpt \
-  -droute_end_iter $route_iterations
-run_tool_step routed_repair
-
-# fill and checks
-# Partial blockages would keep fillers out of the strips that they cover, and
-# the n-wells there would then reach no tap.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-check_supply_pins
-run_tool_step route_checks
-
-# reports
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_place_timing $::env(RESULTS_DIR)/6_route
-report_clock_skew -digits 1 > $::env(RESULTS_DIR)/6_route.skew.rpt
-report_worst_slack -min -digits 1 >> $::env(RESULTS_DIR)/6_route.summary.rpt
-report_tns -min -digits 1 >> $::env(RESULTS_DIR)/6_route.summary.rpt
-
-save_stage 6_route
-write_verilog $::env(RESULTS_DIR)/6_route.v
+finish_route

@@ -27,9 +27,9 @@ All figures come from run r6 (`runs/r6_whole_signoff.rst`): the routed levels
 that `make signoff` built from commit bd76f4f, the whole sign-off run of each
 level on them, their flat timing across both levels from extracted
 parasitics, the scan shift of their netlists and the project's target checks.
-The commits after bd76f4f change only documents and run records, so the
-current files build the same layouts. CI on commit 924e404 passed in 7.4
-minutes. SRAM timing rests on the macros' typical-only model with 10% derates, so every
+The commits after bd76f4f change documents and run records, and move the
+route stage's last steps of both levels into one procedure; the current files
+build the same routed DEFs, netlists and SPEFs as bd76f4f, byte for byte. SRAM timing rests on the macros' typical-only model with 10% derates, so every
 figure that involves an SRAM is an estimate, and so are the SRAMs' power and
 the IR drop that follows from it.
 
@@ -84,7 +84,6 @@ Known weaknesses, none of which fails a check:
   order in which a bank performs spaced requests of one port to different
   quads, which the interface leaves free; a design that reorders them would
   still pass, but the cases would lose their aim.
-- The slice and top route scripts repeat about 25 lines.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS at both levels and a passing `make signoff` count as
