@@ -84,5 +84,7 @@ port 0's skid buffer. The top's drop is highest at ``u_slice3`` for VSS, where e
 current enters at its supply pins, and in the port block's clock tree for
 VDD.
 
-Not run: a DRC of the windows that the default draw leaves out; a run with
-another draw of windows was started after this record's figures were taken.
+The DRC of the sign-off command runs on 221 of the top's 1,104 windows. A
+further run of the DRC alone on the same top with another draw of windows
+(``--seed 2``) also passed, with every marker in the rules that stock blocks
+break too. The windows that neither draw took were not checked.

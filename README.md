@@ -79,7 +79,8 @@ Known weaknesses, none of which fails a check:
   (run r5).
 - The sign-off DRC runs the deck on 221 of the top's 1,104 windows. Run r4
   passed it with supply stack geometry that the first attempt of run r6 then
-  failed on in other windows, so a pass says nothing of the windows left out.
+  failed on in other windows. Run r6's top also passed a second draw of 221
+  windows; the windows that neither draw took are unchecked.
 - The bench's pool cases aim at chosen free-map entries by relying on the
   order in which a bank performs spaced requests of one port to different
   quads, which the interface leaves free; a design that reorders them would
