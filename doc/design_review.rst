@@ -140,8 +140,9 @@ the bank pipeline model and the message model, are run by ``make model``.
      - serious
      - Two ordinary flops follow each synchronizer, and every synchronous
        reset and the divider's phase load use the second of them.
-     - ``test=axi_reset``. The sign-off crossings check needs the final
-       netlist and has not been run yet.
+     - ``test=axi_reset``, ``test=main_reset``, and the sign-off crossings
+       check of the routed top, which passed on the six reset crossings
+       (run r6)
    * - S3
      - Ports were served in a fixed order at a full link buffer. Three ports
        that keep one slice's link buffer full leave no place for core 3,
