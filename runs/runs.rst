@@ -176,3 +176,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 136 (f857909), then 0
      - 185,135 cells
      - `Whole sign-off from a clean checkout <r6_whole_signoff.rst>`_
+   * - r7
+     - 3f0df0d
+     - both
+     - make signoff: GDS, both sign-off runs, flat timing, own checks
+     - +7.8 top, +35.1 slice, +11.1 flat
+     - 0
+     - +11.2 top, +12.4 slice, +11.8 flat
+     - 0
+     - 0
+     - 185,135 cells
+     - `Repeat of the whole sign-off on a later commit <r7_repeat_signoff.rst>`_

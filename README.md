@@ -15,7 +15,9 @@ SRAM.
 The design is signed off: in run r6, `make signoff` rebuilt both levels from
 a clean checkout of commit bd76f4f, and the sign-off command gave SIGNOFF PASS
 for the slice and for the top in that one build folder, with the project's
-own checks passing after them. Both levels are routed, filled and merged to
+own checks passing after them. Run r7 repeated `make signoff` from a clean
+checkout of commit 3f0df0d and gave SIGNOFF PASS at both levels with the same
+figures. Both levels are routed, filled and merged to
 GDS, and timed flat across the hierarchy, which meets setup and hold at both
 corners in both modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze),
 with the outlines that it gives.
@@ -28,8 +30,10 @@ that `make signoff` built from commit bd76f4f, the whole sign-off run of each
 level on them, their flat timing across both levels from extracted
 parasitics, the scan shift of their netlists and the project's target checks.
 The commits after bd76f4f change documents and run records, and move the
-route stage's last steps of both levels into one procedure; the current files
-build the same routed DEFs, netlists and SPEFs as bd76f4f, byte for byte. SRAM timing rests on the macros' typical-only model with 10% derates, so every
+route stage's last steps of both levels into one procedure. Run r7
+(`runs/r7_repeat_signoff.rst`) rebuilt commit 3f0df0d from a clean checkout
+and signed it off; every figure below that the run measures came out the same
+as in run r6 (the port budgets were not derived again). SRAM timing rests on the macros' typical-only model with 10% derates, so every
 figure that involves an SRAM is an estimate, and so are the SRAMs' power and
 the IR drop that follows from it.
 
