@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline at RTL freeze: 103.248 x 105.84 um, from the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10920
+max = 10935

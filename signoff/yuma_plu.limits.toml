@@ -61,3 +61,9 @@ max = 14
 [[goal]]
 figure = "bench_release_wake_cycles"
 max = 17
+
+# outline at RTL freeze: 477.792 x 228.96 um, about 2:1, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 109350
+max = 109450
