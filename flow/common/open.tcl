@@ -222,6 +222,54 @@ proc drive_port {name net} {
   odb::dbNet_destroy $old
 }
 
+proc region_holds {region box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area [$region getBoundaries] {
+    if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffers of pins beside the port block join its region, since the legalizer
+# keeps cells without it out of the region, up to 90 um from their pins. Each
+# buffer stands at its pin and is kept by later repair.
+proc keep_port_buffers {region_name} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $region_name]
+  set core [$block getCoreArea]
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$inst getRegion] eq "NULL" && [region_holds $region $pin_box]} {
+      $region addInst $inst
+    }
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+  }
+  puts "port buffers: $kept kept at their pins"
+}
+
 proc check_constraints {} {
   set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]
   if {!$clean} {

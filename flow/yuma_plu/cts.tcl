@@ -167,7 +167,7 @@ report_clock_skew -digits 1
 # repair with the tree in place
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 
 check_placement -verbose

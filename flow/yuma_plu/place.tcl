@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 # repair at the slow corner
 buffer_ports
+keep_port_buffers port_block
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement

@@ -13,6 +13,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook
 
+# Output hold is repaired against the mean arrival of every register, the
+# slices' included, which only flat timing sees.
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$output_hold_offset}] \
+  [get_ports {wake*_valid wake*_data* req*_ready scan_out*}]
+
 # global route
 # Link repeaters crowd the west end of the clock channel, where the global
 # route ends a few tracks short in some gcells; the detailed router is left to
@@ -21,14 +26,13 @@ global_route -allow_congestion -congestion_report_file $::env(RESULTS_DIR)/6_rou
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
 # port buffers
-# Setup repair took some port buffers out again, and buffer_ports passes over
-# inputs under case analysis. Every port that meets logic gets a buffer back
-# here, after the last repair that removes buffers, and keeps it.
+# buffer_ports passes over inputs under case analysis, so every port that
+# meets logic and has no buffer yet gets one here.
 foreach port [get_ports *] {
   if {[get_name $port] eq "clk"} {
     continue
@@ -46,10 +50,8 @@ foreach port [get_ports *] {
     insert_buffer -buffer_cell $port_buffer -net [get_name $net] \
       -buffer_name port_buffer -net_name port_net
   }
-  foreach buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]] {
-    set_dont_touch [get_name $buffer]
-  }
 }
+keep_port_buffers port_block
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion

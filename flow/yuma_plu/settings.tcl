@@ -73,4 +73,9 @@ set hold_margin 10
 set route_iterations 64
 set routed_setup_margin 15
 set routed_hold_margin 8
+# Flat timing counts output budgets from the mean arrival of all registers,
+# which at the fast corner lies in a slice 27 ps after the port block's mean
+# and shares less of the tree with the launching registers (16 ps less
+# pessimism removed), so the outputs keep this much more hold.
+set output_hold_offset 50
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
