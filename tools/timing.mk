@@ -100,3 +100,9 @@ bus-plan: scripts/bus_plan.py
 		--lef $(FLAT_LEFS) --paths $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/paths.csv) \
 		> $(FLAT_DIR)/bus_plan.txt
 	@echo "bus plan tables in $(FLAT_DIR)/bus_plan.txt"
+
+# worst path of each request port at each corner, in the functional mode
+.PHONY: port-paths
+port-paths: scripts/port_paths.tcl $(FLAT_INPUTS)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,port_paths,func,$(corner),ports.txt))
+	$(call flat_table,request ports,$(foreach corner,$(FLAT_CORNERS),func_$(corner)),ports.txt)
