@@ -44,30 +44,38 @@ $(TOP_FINAL)/yuma_plu.gds: scripts/def2gds.py $(TOP_FINAL)/yuma_plu.def $(SLICE_
 		> $(TOP_FINAL)/logs/gds.log 2>&1 || (tail $(TOP_FINAL)/logs/gds.log; exit 1)
 
 # pictures of the routed levels
+# The top is drawn by function and by layer, and small for the README.
 OPENROAD ?= openroad
-# the top is drawn wide enough that single cells still show
-SLICE_PICTURE_WIDTH ?= 480
-TOP_PICTURE_WIDTH ?= 2400
+SLICE_PICTURE_WIDTH ?= 1200
+TOP_PICTURE_WIDTH ?= 3000
+SMALL_PICTURE_WIDTH ?= 1100
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
+TOP_PICTURE_INPUTS := scripts/picture.tcl $(TOP_FINAL)/yuma_plu.def $(SLICE_ABSTRACT)/plu_slice.lef
+top_picture = $(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_FINAL)/yuma_plu.def \
+	IMAGE=$@ IMAGE_VIEW=$(1) IMAGE_WIDTH=$(2) $(PICTURE_RUN) > $(TOP_FINAL)/logs/$(3).log 2>&1 \
+	|| (tail $(TOP_FINAL)/logs/$(3).log; exit 1)
 
 doc/images/plu_slice.png: scripts/picture.tcl $(SLICE_FINAL)/plu_slice.def
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_FINAL)/plu_slice.def IMAGE=$@ \
-		IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) IMAGE_REGIONS=true $(PICTURE_RUN) > $(SLICE_FINAL)/logs/picture.log 2>&1
+		IMAGE_VIEW=slice IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) $(PICTURE_RUN) \
+		> $(SLICE_FINAL)/logs/picture.log 2>&1 || (tail $(SLICE_FINAL)/logs/picture.log; exit 1)
 
-doc/images/yuma_plu.png: scripts/picture.tcl $(TOP_FINAL)/yuma_plu.def
+doc/images/yuma_plu.png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
-	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ \
-		IMAGE_WIDTH=$(TOP_PICTURE_WIDTH) IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_FINAL)/logs/picture.log 2>&1
+	$(call top_picture,top,$(TOP_PICTURE_WIDTH),picture)
 
-# the small copy is the README's
-doc/images/yuma_plu_small.png: scripts/picture.tcl $(TOP_FINAL)/yuma_plu.def
+doc/images/yuma_plu_layers.png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
-	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ \
-		IMAGE_WIDTH=640 IMAGE_REGIONS=false $(PICTURE_RUN) > $(TOP_FINAL)/logs/picture_small.log 2>&1
+	$(call top_picture,layers,$(TOP_PICTURE_WIDTH),picture_layers)
+
+doc/images/yuma_plu_small.png: $(TOP_PICTURE_INPUTS)
+	mkdir -p $(@D)
+	$(call top_picture,top,$(SMALL_PICTURE_WIDTH),picture_small)
 
 .PHONY: pictures
-pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_small.png
+pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_layers.png \
+	doc/images/yuma_plu_small.png
 
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py

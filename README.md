@@ -10,7 +10,17 @@ top level (`yuma_plu`) with eight instances of one hardened lock slice
 (`plu_slice`), each with two banks of a 256x128 state SRAM and a 256x34 waiter
 SRAM.
 
-![Routed top level](doc/images/yuma_plu_small.png)
+![Routed top level with the port block's cells in green, request links in yellow, wake links in cyan, link repeaters in magenta and the clock trunk in red](doc/images/yuma_plu_small.png)
+
+The routed top level, with the slices drawn as their abstracts. The port
+block's cells are green, the request links yellow, the wake links cyan, the
+link repeaters outside the port block magenta and the clock trunk red. The
+[full-size picture](doc/images/yuma_plu.png) shows the same, and
+[the layer picture](doc/images/yuma_plu_layers.png) shows only the M6 (orange)
+and M7 (green) wires of the links and the trunk. In the
+[slice picture](doc/images/plu_slice.png) the SRAMs are outlined in yellow, the
+nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
+`make pictures` draws all four from the routed views.
 
 The design is signed off: in run r6, `make signoff` rebuilt both levels from
 a clean checkout of commit bd76f4f, and the sign-off command gave SIGNOFF PASS
