@@ -187,3 +187,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 185,135 cells
      - `Repeat of the whole sign-off on a later commit <r7_repeat_signoff.rst>`_
+   * - h1
+     - 219bb58, the layouts of r7
+     - yuma_plu
+     - unit views: LEF, Liberty at three corners, read-back checks
+     - +8.9 model, +11.1 flat (ports)
+     - 0
+     - +30.3 model, +36.5 flat (ports)
+     - not run
+     - not run
+     - see r7
+     - `Unit views for chip integration <h1_unit_views.rst>`_
