@@ -242,7 +242,7 @@ Pins
 ~~~~
 
 The core ports are on the west edge in core order with core 0 northmost, each
-core's wake pins beside its request pins. The AXI, clock, reset and test ports
+core's wake pins within its quarter of the edge, next to its request pins. The AXI, clock, reset and test ports
 are on the south edge, and ``clk`` is within 20 um of the southwest corner.
 The scan pins of slice s are on the south edge below its column, and the top's
 own chains below the port block.
@@ -437,10 +437,14 @@ Port budgets count from the mean clock arrival at the registers.
      - Clock
      - Outside delay
      - Left inside
-   * - ``req*_valid``, ``req*_data``, ``axi_phase``
+   * - ``req*_valid``, ``req*_data``
      - ``clk``
      - 680 ps
      - 530 ps to the first register
+   * - ``axi_phase``
+     - ``clk``
+     - 750 ps
+     - 460 ps to the toggle flop
    * - ``wake*``, ``req*_ready``
      - ``clk``
      - 625 ps
@@ -455,11 +459,12 @@ Port budgets count from the mean clock arrival at the registers.
      - 280 to 530 ps
 
 The inside figures are the period less the outside delay and the setup
-uncertainty. ``axi_phase`` comes from the cluster like a request and takes the
-request budget. Each slice port group has one budget for all eight
-placements, so one abstract serves them all. The budgets and their derivation
-from the top's flat timing are given in the Yuma-PLU slice port budgets, with
-the one group (wake) that the final layout misses by 13 ps.
+uncertainty. ``axi_phase`` comes from the cluster's divider register near the
+clock entry, so it is given 750 ps outside, which still leaves the toggle
+flop's load and compare 460 ps. Each slice port group has one budget for all
+eight placements, so one abstract serves them all. The budgets and their
+derivation from the top's flat timing are given in the Yuma-PLU slice port
+budgets, where every group holds in all eight placements.
 
 The reset pins are asynchronous. Each is bounded by a maximum delay of one
 ``clk`` period to its synchronizer's clear, with no hold check, because the

@@ -31,12 +31,12 @@ output_ns = [0.0, 0.890]
 name = "wake_*"
 modes = ["func"]
 input_ns = [0.0, 0.820]
-output_ns = [0.0, 0.760]
+output_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-output_ns = [0.0, 0.820]
+output_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = "rst_n"
