@@ -17,8 +17,11 @@ if {$::env(FLAT_CLOCKS) ni {propagated ideal}} {
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# The hand-off netlist holds both levels in one file.
 read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+if {$::env(TOP_NETLIST) ne $::env(SLICE_NETLIST)} {
+  read_verilog $::env(TOP_NETLIST)
+}
 link_design yuma_plu
 
 # The slice's abstract must not stand in for its netlist, or the flat run

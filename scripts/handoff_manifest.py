@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Write the hand-off folder with its manifest, check a written folder, or make a bad copy of one."""
+
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+MANIFEST = "manifest.tsv"
+README = "README.txt"
+COLUMNS = ("file", "level", "stage", "bytes", "sha1")
+SLICE_INSTANCES = [f"u_slice{index}" for index in range(8)]
+
+# commands that would make an SDC read another file
+READING = {"source", "read_sdc", "read_verilog", "read_liberty", "read_spef", "read_lef", "read_db",
+           "package", "load", "exec", "open", "cd", "glob", "include"}
+OUTSIDE = re.compile(r"(?:^|[\s{}\[\]\"'=])(/|~|\.\./|\$env\b|\$::env\b)")
+
+FOLDER_NOTES = """\
+Yuma-PLU hand-off views
+=======================
+
+The manifest ({manifest}) lists every file with its level, the make target
+that built it, its size and its SHA-1, under the commit of the build.
+
+Netlist: yuma_plu.v holds the routed netlists of the top (module yuma_plu) and
+of the slice (module plu_slice), each defined once. Link yuma_plu.
+
+Parasitics: one SPEF a level. The kit has one set of extraction rules, so each
+file serves the slow and the fast corner alike. Read them as
+
+    read_spef yuma_plu.spef
+{slice_lines}
+
+Constraints: one SDC a level, mode (func, shift) and corner (slow, fast),
+written after the mode's constraints were read, with every value resolved.
+They source no file. Port delays hang on the register nearest the mean clock
+arrival at that corner, which differs between corners. The slice's files come
+from its own routed database. The top's come from both levels linked as one
+design, as yuma_plu.v and the SPEF files link them, and they repeat the 10%
+derates of the slices' SRAMs, so a flat run of the unit needs no other file.
+
+Models: yuma_plu.lef and yuma_plu_{{slow,typical,fast}}.lib model the unit,
+plu_slice.lef and plu_slice_{{slow,typical,fast}}.lib the slice.
+
+Documents: budgets.rst (slice port budgets), bus_plan.rst and bus_plan.txt
+(bus plan and its tables from the flat timing of the routed views).
+"""
+
+
+def sha1(path):
+    digest = hashlib.sha1()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        sys.exit("handoff: git rev-parse HEAD failed: " + head.stderr.strip())
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True, check=True).stdout
+    return head.stdout.strip() + (" dirty" if changes.strip() else "")
+
+
+def write_manifest(folder, rows, revision):
+    lines = [f"# commit {revision}", "\t".join(COLUMNS)]
+    for name, level, stage in rows:
+        path = folder / name
+        lines.append("\t".join((name, level, stage, str(path.stat().st_size), sha1(path))))
+    (folder / MANIFEST).write_text("\n".join(lines) + "\n")
+
+
+def read_manifest(folder):
+    path = folder / MANIFEST
+    if not path.exists():
+        return None, {}
+    revision = None
+    entries = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("# commit "):
+            revision = line[len("# commit "):]
+            continue
+        fields = line.split("\t")
+        if fields[0] == COLUMNS[0] or not line.strip():
+            continue
+        if len(fields) != len(COLUMNS):
+            entries.setdefault("", []).append(line)
+            continue
+        entries[fields[0]] = dict(zip(COLUMNS, fields))
+    return revision, entries
+
+
+def collect(args):
+    folder = Path(args.out)
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    rows = []
+    for name, level, stage, source in args.view:
+        if not Path(source).is_file() or Path(source).stat().st_size == 0:
+            sys.exit(f"handoff: {source} is missing or empty")
+        shutil.copyfile(source, folder / name)
+        rows.append((name, level, stage))
+    slice_lines = "\n".join(f"    read_spef -path {instance} plu_slice.spef" for instance in SLICE_INSTANCES)
+    (folder / README).write_text(FOLDER_NOTES.format(manifest=MANIFEST, slice_lines=slice_lines))
+    rows.append((README, "yuma_plu", "handoff"))
+    write_manifest(folder, rows, commit())
+    print(f"handoff: {len(rows)} files in {folder}, listed in {folder / MANIFEST}")
+
+
+def tcl_commands(text):
+    command = ""
+    for line in text.splitlines():
+        if line.lstrip().startswith("#") and not command:
+            continue
+        command += line
+        if command.endswith("\\"):
+            command = command[:-1] + " "
+            continue
+        if command.strip():
+            yield command.strip()
+        command = ""
+    if command.strip():
+        yield command.strip()
+
+
+def check_sdc(name, text, faults):
+    if not any(command.startswith("create_clock ") for command in tcl_commands(text)):
+        faults.append(f"{name}: no clock is created")
+    for number, line in enumerate(text.splitlines(), 1):
+        if OUTSIDE.search(line):
+            faults.append(f"{name}:{number}: names a path outside the folder: {line.strip()[:100]}")
+    for command in tcl_commands(text):
+        for part in re.split(r"[;\[]", command):
+            words = part.split()
+            if words and words[0] in READING:
+                faults.append(f"{name}: reads another file: {part.strip()[:100]}")
+
+
+def check_netlist(name, text, faults):
+    modules = re.findall(r"^\s*module\s+([\w$\\]+)", text, re.M)
+    for module in ("yuma_plu", "plu_slice"):
+        if modules.count(module) != 1:
+            faults.append(f"{name}: module {module} is defined {modules.count(module)} times, not once")
+    for module in sorted(set(modules) - {"yuma_plu", "plu_slice"}):
+        faults.append(f"{name}: holds module {module}, which is no level of the design")
+    instances = re.findall(r"^\s*plu_slice\s+(\S+)\s*\(", text, re.M)
+    if sorted(instances) != SLICE_INSTANCES:
+        faults.append(f"{name}: plu_slice instances are {', '.join(instances) or 'none'}, "
+                      f"not {', '.join(SLICE_INSTANCES)}")
+
+
+def check_gds(path, faults):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        faults.append(f"{path.name}: KLayout's module cannot be loaded ({error})")
+        return
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != ["yuma_plu"]:
+        faults.append(f"{path.name}: top cells are {', '.join(tops) or 'none'}, not yuma_plu")
+        return
+    top = layout.cell("yuma_plu")
+    slice_cell = layout.cell("plu_slice")
+    if slice_cell is None:
+        faults.append(f"{path.name}: holds no plu_slice cell")
+        return
+    placed = sum(1 for instance in top.each_inst() if instance.cell.name == "plu_slice")
+    shapes = sum(slice_cell.shapes(layer).size() for layer in layout.layer_indexes())
+    children = sum(1 for _ in slice_cell.each_inst())
+    print(f"{path.name}: plu_slice placed {placed} times in yuma_plu, with {shapes} shapes "
+          f"and {children} cell instances of its own")
+    if placed != len(SLICE_INSTANCES):
+        faults.append(f"{path.name}: plu_slice is placed {placed} times, not {len(SLICE_INSTANCES)}")
+    if shapes == 0 or children == 0:
+        faults.append(f"{path.name}: the plu_slice cell is empty")
+
+
+def check(args):
+    folder = Path(args.dir)
+    if not folder.is_dir():
+        print(f"FAIL {folder} is not a folder")
+        sys.exit(1)
+    faults = []
+    revision, entries = read_manifest(folder)
+    if revision is None:
+        faults.append(f"{MANIFEST} is missing or names no commit")
+    for line in entries.pop("", []):
+        faults.append(f"{MANIFEST}: unparsed line: {line[:100]}")
+
+    expected = [view[0] for view in args.view] + [README]
+    for name in expected:
+        if name not in entries:
+            faults.append(f"{name} is not in the manifest")
+        if not (folder / name).is_file():
+            faults.append(f"{name} is not in the folder")
+    for name, entry in entries.items():
+        path = folder / name
+        if not path.is_file():
+            if name in expected:
+                continue
+            faults.append(f"{name} is in the manifest but not in the folder")
+        elif str(path.stat().st_size) != entry["bytes"] or sha1(path) != entry["sha1"]:
+            faults.append(f"{name} differs from its manifest entry")
+    for path in sorted(folder.iterdir()):
+        if path.name not in entries and path.name != MANIFEST:
+            faults.append(f"{path.name} is in the folder but not in the manifest")
+
+    for name in entries:
+        path = folder / name
+        if not path.is_file():
+            continue
+        if name.endswith(".sdc"):
+            check_sdc(name, path.read_text(), faults)
+        elif name.endswith(".v"):
+            check_netlist(name, path.read_text(), faults)
+        elif name.endswith(".spef"):
+            design = re.search(r'^\*DESIGN\s+"([^"]+)"', path.read_text(errors="replace")[:4096], re.M)
+            if not design or design.group(1) != Path(name).stem:
+                faults.append(f"{name}: describes {design.group(1) if design else 'no design'}")
+        elif name.endswith(".gds") and not args.skip_gds:
+            check_gds(path, faults)
+
+    print(f"{len(entries)} files in the manifest of commit {revision}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"handoff folder {folder}: pass")
+
+
+def make_bad(args):
+    source = Path(args.dir)
+    folder = Path(args.to)
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    # unchanged files are linked, and a file that the case edits is copied first
+    for path in source.iterdir():
+        os.link(path, folder / path.name)
+    revision, entries = read_manifest(source)
+    for line in Path(args.case).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = shlex.split(line)
+        word, name = words[0], words[1] if len(words) > 1 else ""
+        if word == "reject":
+            continue
+        path = folder / name
+        if not path.is_file():
+            sys.exit(f"{args.case}: {name} is not in {source}")
+        if word == "remove":
+            path.unlink()
+            entries.pop(name, None)
+            continue
+        text = path.read_text()
+        if word == "append":
+            text += " ".join(words[2:]) + "\n"
+        elif word == "replace":
+            if words[2] not in text:
+                sys.exit(f"{args.case}: {name} does not hold {words[2]}")
+            text = text.replace(words[2], words[3])
+        elif word == "repeat_module":
+            module = re.search(rf"^module {re.escape(words[2])}\b.*?^endmodule\n", text, re.M | re.S)
+            if not module:
+                sys.exit(f"{args.case}: {name} has no module {words[2]}")
+            text += module.group(0)
+        else:
+            sys.exit(f"{args.case}: unknown edit {word}")
+        path.unlink()
+        path.write_text(text)
+    # The manifest is written anew, as the collect step would have written it
+    # for this content, so that only the checks on content can reject the case.
+    (folder / MANIFEST).unlink()
+    write_manifest(folder, [(name, entry["level"], entry["stage"]) for name, entry in entries.items()], revision)
+    print(f"bad copy {folder} made from {args.case}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    view = dict(nargs=4, action="append", default=[], metavar=("NAME", "LEVEL", "STAGE", "SOURCE"))
+
+    collect_parser = commands.add_parser("collect", help="copy the views into an emptied folder and list them")
+    collect_parser.add_argument("--out", required=True)
+    collect_parser.add_argument("--view", **view)
+
+    check_parser = commands.add_parser("check", help="check a written folder against its manifest")
+    check_parser.add_argument("--dir", required=True)
+    check_parser.add_argument("--view", **view)
+    check_parser.add_argument("--skip-gds", action="store_true", help="leave the GDS unread")
+
+    bad_parser = commands.add_parser("bad", help="copy a folder and apply a bad case to the copy")
+    bad_parser.add_argument("--dir", required=True)
+    bad_parser.add_argument("--to", required=True)
+    bad_parser.add_argument("--case", required=True)
+
+    args = parser.parse_args()
+    {"collect": collect, "check": check, "bad": make_bad}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()

@@ -122,6 +122,7 @@ models, and the sign-off command `signoff`, which is the project's sign-off.
 | `make final-yuma_plu` | both levels to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
 | `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from the routed views |
+| `make handoff` | the hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks |
 | `make model` | the two Murphi models, outside CI |
 | `make mutants-yuma_plu` | the top's mutants, outside CI |
 
