@@ -2,8 +2,9 @@
 FLAT_THREADS ?= 4
 FLAT_RUN = $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -no_init -exit
 
-# views: place (wires estimated from placement, ideal clocks), final (the routed hand-off
-# views) or signoff (the sign-off runs' own extraction under their --out folders)
+# views: place (wires estimated from placement, ideal clocks), final (the routed views of
+# each level), signoff (the sign-off runs' own extraction under their --out folders) or
+# handoff (the files of the hand-off folder alone)
 FLAT_VIEWS ?= final
 FLAT_DIR ?= $(BUILD)/flat/$(FLAT_VIEWS)
 FLAT_MODES := func shift
@@ -30,6 +31,19 @@ FLAT_TOP_DEF ?= $(TOP_SIGNOFF_OUT)/layout/final.def
 flat_slice_spef = $(SLICE_SIGNOFF_OUT)/parasitics/$(call signoff_corner,$(1)).spef
 flat_top_spef = $(TOP_SIGNOFF_OUT)/parasitics/$(call signoff_corner,$(1)).spef
 FLAT_CLOCKS ?= propagated
+else ifeq ($(FLAT_VIEWS),handoff)
+# The hand-off netlist holds both levels in one file, and its SDC names the
+# corner's library, so there is one a mode and corner. The DEFs serve the bus
+# plan alone.
+HANDOFF_DIR ?= $(BUILD)/handoff
+FLAT_SLICE_NETLIST ?= $(HANDOFF_DIR)/yuma_plu.v
+FLAT_TOP_NETLIST ?= $(HANDOFF_DIR)/yuma_plu.v
+FLAT_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
+FLAT_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
+flat_slice_spef = $(HANDOFF_DIR)/plu_slice.spef
+flat_top_spef = $(HANDOFF_DIR)/yuma_plu.spef
+flat_sdc = $(HANDOFF_DIR)/yuma_plu_$(1)_$(2).sdc
+FLAT_CLOCKS ?= propagated
 else
 # ASAP7 has one set of extraction rules, so one SPEF a level serves both corners.
 FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/plu_slice.v
@@ -41,6 +55,7 @@ flat_top_spef = $(TOP_FINAL)/yuma_plu.spef
 FLAT_CLOCKS ?= propagated
 endif
 
+flat_sdc ?= constraints/yuma_plu_$(1).sdc
 FLAT_ENV = FLAT_CLOCKS=$(FLAT_CLOCKS) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST)
 
 ifeq ($(FLAT_VIEWS),place)
@@ -56,14 +71,15 @@ $(FLAT_DIR)/yuma_plu.spef: scripts/placed_parasitics.tcl $(TOP_PLACE)/4_place.od
 		-log $(@D)/logs/yuma_plu_spef.log scripts/placed_parasitics.tcl > /dev/null
 endif
 
-FLAT_INPUTS = scripts/flat_open.tcl $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
-	$(sort $(foreach corner,$(FLAT_CORNERS),$(call flat_slice_spef,$(corner)) $(call flat_top_spef,$(corner))))
+FLAT_INPUTS = scripts/flat_open.tcl $(sort $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_slice_spef,$(corner)) $(call flat_top_spef,$(corner))) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_sdc,$(mode),$(corner)))))
 
 # A session that misses or can't run still lets the others run; the table
 # that follows fails for it.
 define flat_session
 -mkdir -p $(FLAT_DIR)/$(2)_$(3) && rm -f $(FLAT_DIR)/$(2)_$(3)/$(4) && \
-	$(FLAT_ENV) MODE=$(2) CORNER=$(3) LIBS="$(call flat_libs,$(3))" SDC=constraints/yuma_plu_$(2).sdc \
+	$(FLAT_ENV) MODE=$(2) CORNER=$(3) LIBS="$(call flat_libs,$(3))" SDC=$(call flat_sdc,$(2),$(3)) \
 	SLICE_SPEF=$(call flat_slice_spef,$(3)) TOP_SPEF=$(call flat_top_spef,$(3)) REPORT_DIR=$(FLAT_DIR)/$(2)_$(3) \
 	$(FLAT_RUN) -log $(FLAT_DIR)/$(2)_$(3)/$(1).log scripts/$(1).tcl > /dev/null \
 	|| tail -3 $(FLAT_DIR)/$(2)_$(3)/$(1).log

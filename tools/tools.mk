@@ -3,3 +3,4 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/timing.mk
+include tools/handoff.mk
