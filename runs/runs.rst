@@ -187,3 +187,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 185,135 cells
      - `Repeat of the whole sign-off on a later commit <r7_repeat_signoff.rst>`_
+   * - h2
+     - f5682e5 and a merge with h1, the layouts of r7
+     - both
+     - hand-off folder: manifest, flat netlist proof, flat timing on the folder
+     - +11.1 flat
+     - 0
+     - +11.8 flat
+     - not run
+     - not run
+     - 185,135 cells
+     - `Hand-off folder <h2_handoff.rst>`_
