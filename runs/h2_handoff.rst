@@ -129,14 +129,14 @@ Bad cases
 
 Each case in ``tests/cases/handoff`` edits a copy of the folder and rewrites
 its manifest to match, so that only the checks on content can reject it.
-``make handoff-bad`` gave:
+``make handoff-bad`` gave, on this branch:
 
 .. code-block:: text
 
     check rejected tests/cases/handoff/netlist_slice_twice.case: FAIL yuma_plu.v: module plu_slice is defined 2 times, not once
-    check rejected tests/cases/handoff/slice_sdc_helper.case: FAIL plu_slice_shift_fast.sdc:268: names a path outside the folder: source /opt/signoff/sdc.tcl
+    check rejected tests/cases/handoff/slice_sdc_install_path.case: FAIL plu_slice_shift_fast.sdc:268: names a path outside the folder: source /opt/signoff/sdc.tcl
     check rejected tests/cases/handoff/slice_spef_missing.case: FAIL plu_slice.spef is not in the manifest
-    timing rejected tests/cases/handoff/slice_spef_missing.case: make[2]: *** No rule to make target 'build/handoff_work/bad/slice_spef_missing/plu_slice.spef', needed by 'flat-timing'.  Stop.
+    timing rejected tests/cases/handoff/slice_spef_missing.case: make[1]: *** No rule to make target 'build/handoff_work/bad/slice_spef_missing/plu_slice.spef', needed by 'flat-timing'.  Stop.
     timing rejected tests/cases/handoff/top_period_short.case: func   slow        -88.9  -109265.8       40.6        0.0   4371  FAIL
     check rejected tests/cases/handoff/top_sdc_sources.case: FAIL yuma_plu_func_slow.sdc: reads another file: source constraints/environment.sdc
 
