@@ -4,3 +4,4 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/timing.mk
 include tools/unit_views.mk
+include tools/handoff.mk
