@@ -415,4 +415,110 @@ package plu_tb_pkg;
     endfunction
   endclass
 
+  // waiter entries as the interface allocates them, fed with the parks and pops that the bench has seen a bank
+  // perform. Parks settled together go in accepting order, which need not be the bank's. The count of free entries
+  // stays exact all the same, and so does the set of entries in use until one of their lists is popped.
+  class pool_map;
+    bit used [NUM_BANKS][256];
+    int next [NUM_BANKS][256];
+    bit listed [PIXELS];
+    int head [PIXELS];
+    int tail [PIXELS];
+
+    function new();
+      for (int b = 0; b < NUM_BANKS; b++)
+        clear(b);
+    endfunction
+
+    function void clear(int bank);
+      for (int e = 0; e < 256; e++) begin
+        used[bank][e] = 0;
+        next[bank][e] = 0;
+      end
+      for (int k = 0; k < PIXELS; k++)
+        if (bank_of((k / 4) % 64, k / 256) == bank)
+          listed[k] = 0;
+    endfunction
+
+    function int free_count(int bank);
+      int n;
+      n = 0;
+      for (int e = 0; e < 256; e++)
+        n += used[bank][e] ? 0 : 1;
+      return n;
+    endfunction
+
+    function int lowest_free(int bank);
+      for (int e = 0; e < 256; e++)
+        if (!used[bank][e])
+          return e;
+      return -1;
+    endfunction
+
+    // -1 once the bank has no free entry
+    function int allocate(int bank);
+      int e;
+      e = lowest_free(bank);
+      if (e >= 0)
+        used[bank][e] = 1;
+      return e;
+    endfunction
+
+    function bit has_waiters(int quad_x, int quad_y, int pixel);
+      return listed[pixel_key(quad_x, quad_y, pixel)];
+    endfunction
+
+    function int spare_of(int quad_x, int quad_y, int pixel);
+      int key;
+      key = pixel_key(quad_x, quad_y, pixel);
+      return listed[key] ? tail[key] : -1;
+    endfunction
+
+    // returns the entry that takes the waiter
+    function int park(int quad_x, int quad_y, int pixel);
+      int key;
+      int bank;
+      int entry;
+      int added;
+      key = pixel_key(quad_x, quad_y, pixel);
+      bank = bank_of(quad_x, quad_y);
+      if (!listed[key]) begin
+        entry = allocate(bank);
+        head[key] = entry;
+        listed[key] = 1;
+      end else
+        entry = tail[key];
+      added = allocate(bank);
+      tail[key] = added;
+      if (entry >= 0)
+        next[bank][entry] = added;
+      return entry;
+    endfunction
+
+    function void park_mask(int quad_x, int quad_y, int mask);
+      for (int i = 0; i < 4; i++)
+        if (mask[i])
+          void'(park(quad_x, quad_y, i));
+    endfunction
+
+    // the head waiter leaves, and the spare goes with the last one; returns the head's entry
+    function int pop(int quad_x, int quad_y, int pixel);
+      int key;
+      int bank;
+      int entry;
+      key = pixel_key(quad_x, quad_y, pixel);
+      bank = bank_of(quad_x, quad_y);
+      if (!listed[key])
+        return -1;
+      entry = head[key];
+      used[bank][entry] = 0;
+      if (next[bank][entry] == tail[key]) begin
+        used[bank][tail[key]] = 0;
+        listed[key] = 0;
+      end else
+        head[key] = next[bank][entry];
+      return entry;
+    endfunction
+  endclass
+
 endpackage

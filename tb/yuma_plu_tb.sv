@@ -16,6 +16,8 @@ module yuma_plu_tb;
   random_source traffic;
   random_source filler;
   lock_model model;
+  pool_map pool;
+  string aim_fault = "";
 
   // ports
   logic clk = 1'b0;
@@ -541,9 +543,11 @@ module yuma_plu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("aim_fault=%s", aim_fault));
     traffic = new(seed);
     filler = new(seed + 7);
     model = new();
+    pool = new();
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++) begin
       presenting[c] = 0;
@@ -1916,6 +1920,50 @@ module yuma_plu_tb;
     pool_short_expected[bank] = 1'b1;
   endtask
 
+  // The pool cases aim at chosen waiter entries, which depend on the order in which a bank performs its parks, and
+  // the interface leaves that order free between ports and between quads. A marker is a release of tag 1000, which
+  // owns nothing. It is performed after every earlier request of its port to its quad and counts in
+  // NONOWNER_RELEASES, so once the counter holds every marker, the requests ahead of the markers have been performed.
+  task automatic mark(int core, int quad_x, int quad_y);
+    send(core, OP_RELEASE, quad_x, quad_y, 1, 0, 1000);
+  endtask
+
+  task automatic settle(string what, int limit = 800);
+    logic [31:0] data;
+    int start;
+    wait_sent();
+    start = cycle;
+    axi_read(ADDR_NONOWNER_RELEASES, data);
+    /*verilator unroll_disable*/
+    while (int'(data) < model.nonowner_releases) begin
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: %0d of %0d releases that own nothing performed after %0d cycles", what, data,
+                       model.nonowner_releases, limit));
+        return;
+      end
+      step(4);
+      axi_read(ADDR_NONOWNER_RELEASES, data);
+    end
+  endtask
+
+  function automatic void check_aim(bit reached, string what, string text);
+    if (!reached)
+      miss($sformatf("%s lost its aim: %s", what, text));
+  endfunction
+
+  // entries that an acquire would take if the bank performed it now
+  function automatic int park_need(int core, int tag, int quad_x, int quad_y, int mask);
+    int need;
+    need = 0;
+    for (int i = 0; i < 4; i++) begin
+      int key;
+      key = pixel_key(quad_x, quad_y, i);
+      if (mask[i] && model.held[key] && model.owner[key] != model.owner_of(core, tag))
+        need += pool.has_waiters(quad_x, quad_y, i) ? 1 : 2;
+    end
+    return need;
+  endfunction
+
   // core 1 parks on 90 quads that core 0 holds in bank 0, far past the 8-acquire rule
   task automatic pool_short_many();
     int accepted;
@@ -1932,6 +1980,9 @@ module yuma_plu_tb;
     wait_granted(2, 901);
     send(3, OP_ACQUIRE, quad_x_of(0, 200), quad_y_of(0, 200), 1, 2, 910);
     send(3, OP_ACQUIRE, quad_x_of(1, 200), quad_y_of(1, 200), 1, 2, 911);
+    mark(3, quad_x_of(0, 200), quad_y_of(0, 200));
+    mark(3, quad_x_of(1, 200), quad_y_of(1, 200));
+    settle("short pool, core 3 parked");
 
     /*verilator unroll_disable*/
     for (int k = 0; k < 90; k++)
@@ -1941,17 +1992,23 @@ module yuma_plu_tb;
     for (int k = 0; k < 90; k++)
       wait_granted(0, 200 + k);
 
-    // each park opens four lists of two entries, so the 33rd acquire finds the pool short
+    // each park opens four lists of two entries, so the 32nd acquire finds the pool short, and the first one parks
+    // ahead of the others for the owner's release below
     obey_rule[1] = 0;
     first_accepts = accepts[1];
+    send(1, OP_ACQUIRE, quad_x_of(0, 0), quad_y_of(0, 0), 15, 0, 300);
+    mark(1, quad_x_of(0, 0), quad_y_of(0, 0));
+    settle("short pool, first park");
+    // the marker is no acquire
+    first_accepts++;
     /*verilator unroll_disable*/
-    for (int k = 0; k < 90; k++)
+    for (int k = 1; k < 90; k++)
       send(1, OP_ACQUIRE, quad_x_of(0, k), quad_y_of(0, k), 15, k, 300 + k);
     wait_pool_short(0, 800);
     axi_expect(ADDR_STATUS, status_expected, "bank 0 short");
     axi_expect(ADDR_POOL_SHORT_BANKS, pool_short_expected, "bank 0 short");
 
-    // 32 parked, one held, 14 on queue credits and two in the skid buffer
+    // 31 parked, one held, 14 on queue credits and two in the skid buffer
     step(40);
     held_back = accepts[1] - first_accepts;
     $display("short pool: core 1 took %0d of its 90 acquires", held_back);
@@ -2005,13 +2062,25 @@ module yuma_plu_tb;
     wait_granted(2, 460);
     wait_granted(2, 461);
     send_one(0, OP_ACQUIRE, quad_x_of(3, s), quad_y_of(3, s), 3, 7, 470, accepted);
+    mark(0, quad_x_of(3, s), quad_y_of(3, s));
+    settle("held acquire, core 0 parked");
+    pool.clear(3);
+    pool.park_mask(quad_x_of(3, s), quad_y_of(3, s), 3);
 
     // 4 + 31 x 8 entries taken, then an acquire that needs 6
     obey_rule[2] = 0;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 31; i++)
+    for (int i = 0; i < 31; i++) begin
       send(2, OP_ACQUIRE, quad_x_of(3, i), quad_y_of(3, i), 15, i, 500 + i);
-    wait_sent();
+      mark(2, quad_x_of(3, i), quad_y_of(3, i));
+    end
+    settle("held acquire, core 2 parked");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++)
+      pool.park_mask(quad_x_of(3, i), quad_y_of(3, i), 15);
+    check_aim(pool.free_count(3) < park_need(2, 540, quad_x_of(3, h), quad_y_of(3, h), 15), "held acquire",
+              $sformatf("bank 3 has %0d free entries for an acquire that needs %0d", pool.free_count(3),
+                        park_need(2, 540, quad_x_of(3, h), quad_y_of(3, h), 15)));
     send_one(2, OP_ACQUIRE, quad_x_of(3, h), quad_y_of(3, h), 15, 9, 540, held_cycle);
     wait_pool_short(3, 800);
     set_auto_release(1);
@@ -2210,6 +2279,9 @@ module yuma_plu_tb;
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       obey_rule[c] = 0;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < WALK_BANKS; w++)
+      pool.clear(walk_bank(w));
 
     // core 0 owns every pixel, and cores 1 to 3 wait for it in turn
     /*verilator unroll_disable*/
@@ -2222,12 +2294,37 @@ module yuma_plu_tb;
           send(n, OP_ACQUIRE, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), 1 << (j % 4), j, 100 + 100 * w + j);
         end
       end
-      wait_sent();
-      step(20);
+      if (n == 0) begin
+        wait_sent();
+        /*verilator unroll_disable*/
+        for (int w = 0; w < WALK_BANKS; w++) begin
+          /*verilator unroll_disable*/
+          for (int j = 0; j < WALK_SLOTS; j++)
+            wait_granted(0, 100 + 100 * w + j);
+        end
+        continue;
+      end
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j += 4)
+          mark(n, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j));
+      end
+      settle($sformatf("pool walk, waiters of core %0d", n));
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j++)
+          void'(pool.park(walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), j % 4));
+      end
     end
     /*verilator unroll_disable*/
-    for (int w = 0; w < WALK_BANKS; w++)
+    for (int w = 0; w < WALK_BANKS; w++) begin
       last_waiters[w] = '{1, 2, 3};
+      check_aim(pool.free_count(walk_bank(w)) == 0, "pool walk",
+                $sformatf("bank %0d has %0d free entries once every pixel has three waiters, aimed at none",
+                          walk_bank(w), pool.free_count(walk_bank(w))));
+    end
 
     /*verilator unroll_disable*/
     for (int batch = 0; batch < 40; batch++) begin
@@ -2251,6 +2348,7 @@ module yuma_plu_tb;
         wait_granted(last_waiters[w][0], 163 + 100 * w);
         if (!still_waiting(last_waiters[w][1], 163 + 100 * w) || !still_waiting(last_waiters[w][2], 163 + 100 * w))
           miss($sformatf("pool walk: bank %0d last pixel not handed to its oldest waiter alone", walk_bank(w)));
+        void'(pool.pop(walk_x(walk_bank(w), WALK_SLOTS - 1), walk_y(walk_bank(w), WALK_SLOTS - 1), 3));
         last_parker[w] = owner[w][WALK_SLOTS - 1];
         owner[w][WALK_SLOTS - 1] = last_waiters[w][0];
         last_waiters[w] = '{last_waiters[w][1], last_waiters[w][2], last_parker[w]};
@@ -2287,13 +2385,15 @@ module yuma_plu_tb;
             end
             if (woken != 1)
               miss($sformatf("pool walk: bank %0d pixel slot %0d handed to %0d waiters", walk_bank(w), j, woken));
-            else
+            else begin
               owner[w][j] = granted;
+              void'(pool.pop(walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), j % 4));
+            end
           end
         end
       end
 
-      // the three other cores park again, in any order
+      // the three other cores park again, in any order, and all of them before the last pixel parks
       /*verilator unroll_disable*/
       for (int w = 0; w < WALK_BANKS; w++) begin
         /*verilator unroll_disable*/
@@ -2307,14 +2407,45 @@ module yuma_plu_tb;
                    traffic.below(3));
         end
       end
-      wait_sent();
-      step(12);
       /*verilator unroll_disable*/
-      for (int w = 0; w < WALK_BANKS; w++)
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j += 4) begin
+          bit parked [NUM_CORES];
+          parked = '{default: 0};
+          /*verilator unroll_disable*/
+          for (int i = j; i < j + 4; i++)
+            if (chosen[w][i])
+              foreach (parked[c])
+                parked[c] |= c != owner[w][i];
+          foreach (parked[c])
+            if (parked[c])
+              mark(c, walk_x(walk_bank(w), j), walk_y(walk_bank(w), j));
+        end
+      end
+      settle("pool walk, parks of a step");
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < WALK_SLOTS; j++)
+          if (chosen[w][j])
+            repeat (3)
+              void'(pool.park(walk_x(walk_bank(w), j), walk_y(walk_bank(w), j), j % 4));
+        check_aim(pool.free_count(walk_bank(w)) == 1, "pool walk",
+                  $sformatf("bank %0d has %0d free entries before the last pixel parks, aimed at one", walk_bank(w),
+                            pool.free_count(walk_bank(w))));
+      end
+
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++) begin
         send(last_parker[w], OP_ACQUIRE, walk_x(walk_bank(w), WALK_SLOTS - 1), walk_y(walk_bank(w), WALK_SLOTS - 1), 8,
              batch, 163 + 100 * w);
-      wait_sent();
-      step(12);
+        mark(last_parker[w], walk_x(walk_bank(w), WALK_SLOTS - 1), walk_y(walk_bank(w), WALK_SLOTS - 1));
+      end
+      settle("pool walk, last pixel");
+      /*verilator unroll_disable*/
+      for (int w = 0; w < WALK_BANKS; w++)
+        void'(pool.park(walk_x(walk_bank(w), WALK_SLOTS - 1), walk_y(walk_bank(w), WALK_SLOTS - 1), 3));
     end
 
     set_auto_release(1);
@@ -2332,7 +2463,8 @@ module yuma_plu_tb;
       obey_rule[c] = 1;
   endtask
 
-  // parking acquires on a few quads of every bank, held under each bank's 256 waiter entries
+  // parking acquires on a few quads of every bank, held under each bank's 256 waiter entries by a bound that counts
+  // every accepted acquire's pixels as parked until their wakes
   function automatic void churn_request(int core, int quads);
     item_t it;
     int bank;
@@ -2368,11 +2500,13 @@ module yuma_plu_tb;
   endfunction
 
   task automatic pool_churn(int cycles, int quads);
+    int peak [NUM_BANKS];
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       obey_rule[c] = 0;
     set_auto_release(1);
     hold_max = 40;
+    peak = '{default: 0};
     /*verilator unroll_disable*/
     repeat (cycles) begin
       /*verilator unroll_disable*/
@@ -2380,9 +2514,20 @@ module yuma_plu_tb;
         if (queue_items[c].size() == 0)
           churn_request(c, quads);
       step();
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.pool_bound[b] > peak[b])
+          peak[b] = model.pool_bound[b];
     end
     wait_quiet(6000);
     $display("pool churn: %0d wakes, %0d of them for parked pixels", model.wakes, model.later_wakes);
+
+    // The bound holds the real waiters of a bank in every order, so no bank can run short, and it must come within
+    // one acquire's need of the 256 entries. How close the real pool comes is not seen at the ports.
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NUM_BANKS; b++)
+      check_aim(peak[b] >= 256 - 8, "pool churn",
+                $sformatf("the waiters accepted for bank %0d could take at most %0d entries, aimed at 248 or more", b, peak[b]));
     set_auto_release(0);
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
@@ -2401,8 +2546,18 @@ module yuma_plu_tb;
   // single entries are freed just below live ones before a new list opens, so a wrong pick of the two lowest free
   // entries lands on a live waiter of quad z. The fill takes entries 0 to hole-1, quad z's waiters the next five or
   // six, and waking its oldest waiter frees hole alone (one list) or hole and hole+2 (two lists).
+  function automatic int fill_mask(int f, int fills, int hole);
+    return (f == fills - 1 && hole % 8 != 0) ? (1 << (hole % 8 / 2)) - 1 : 15;
+  endfunction
+
+  task automatic fill_hole(int bank, int f, int fills, int hole);
+    send(1 + f % 3, OP_ACQUIRE, pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f), fill_mask(f, fills, hole), f, 800 + f);
+    mark(1 + f % 3, pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f));
+  endtask
+
   task automatic pool_hole(int bank, int hole, int lists);
     int fills;
+    int late;
     int z;
     int n;
     int mask;
@@ -2410,15 +2565,24 @@ module yuma_plu_tb;
     int accepted;
     int release_cycle;
     int waiter_core [4];
+    int freed;
+    string freed_text;
+    int aimed [2];
+    int taken [2];
     fills = (hole + 7) / 8;
     z = fills;
     n = fills + 1;
     mask = lists == 1 ? 1 : 3;
     waiters = lists == 1 ? 4 : 2;
     waiter_core = '{1, 2, 3, 0};
+    aimed = '{hole, lists == 1 ? hole + 5 : hole + 2};
+    // +aim_fault=pool_hole holds the last fill back until quad z's first waiter has parked, an order that the bank
+    // may choose itself, and which moves the hole below the one aimed at
+    late = aim_fault == "pool_hole" ? 1 : 0;
     /*verilator unroll_disable*/
     for (int c = 0; c < NUM_CORES; c++)
       obey_rule[c] = 0;
+    pool.clear(bank);
 
     /*verilator unroll_disable*/
     for (int q = 0; q <= n; q++)
@@ -2430,26 +2594,47 @@ module yuma_plu_tb;
 
     // fill entries 0 to hole-1
     /*verilator unroll_disable*/
-    for (int f = 0; f < fills; f++)
-      send(1 + f % 3, OP_ACQUIRE, pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f),
-           (f == fills - 1 && hole % 8 != 0) ? (1 << (hole % 8 / 2)) - 1 : 15, f, 800 + f);
-    wait_sent();
-    step(12 * fills + 20);
+    for (int f = 0; f < fills - late; f++)
+      fill_hole(bank, f, fills, hole);
+    settle("pool hole, fill");
+    /*verilator unroll_disable*/
+    for (int f = 0; f < fills - late; f++)
+      pool.park_mask(pool_x(bank, 3 + 6 * f), pool_y(bank, 3 + 6 * f), fill_mask(f, fills, hole));
 
+    // each waiter of quad z parks before the next one is sent
     /*verilator unroll_disable*/
     for (int i = 0; i < waiters; i++) begin
       send_one(waiter_core[i], OP_ACQUIRE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask, 40 + i, 850 + i,
                accepted);
-      step(4);
+      mark(waiter_core[i], pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z));
+      settle("pool hole, waiter of quad z");
+      pool.park_mask(pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask);
+      if (i == 0 && late > 0) begin
+        fill_hole(bank, fills - 1, fills, hole);
+        settle("pool hole, late fill");
+        pool.park_mask(pool_x(bank, 3 + 6 * (z - 1)), pool_y(bank, 3 + 6 * (z - 1)), fill_mask(z - 1, fills, hole));
+      end
     end
     send_one(0, OP_RELEASE, pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), mask, 0, 700 + z, release_cycle);
     expect_wakes(1, 850, release_cycle, lists == 1 ? 16'h0001 : 16'h0021, lists, 40, "pool hole, oldest waiter");
+    freed = pool.pop(pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), 0);
+    if (lists == 1)
+      freed_text = $sformatf("entry %0d", freed);
+    else
+      freed_text = $sformatf("entries %0d and %0d", freed, pool.pop(pool_x(bank, 3 + 6 * z), pool_y(bank, 3 + 6 * z), 1));
 
     // the new list and its second waiter
     send_one(1, OP_ACQUIRE, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 1, 50, 860, accepted);
-    step(4);
+    mark(1, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n));
+    settle("pool hole, new list");
+    taken[0] = pool.park(pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 0);
+    taken[1] = pool.spare_of(pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 0);
+    check_aim(taken[0] == aimed[0] && taken[1] == aimed[1], "pool hole",
+              $sformatf("quad z's oldest waiter freed %s of bank %0d, and the new list took %0d and %0d, aimed at %0d and %0d",
+                        freed_text, bank, taken[0], taken[1], aimed[0], aimed[1]));
     send_one(2, OP_ACQUIRE, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n), 1, 51, 861, accepted);
-    step(20);
+    mark(2, pool_x(bank, 3 + 6 * n), pool_y(bank, 3 + 6 * n));
+    settle("pool hole, second waiter of the new list");
 
     // hand every pixel on down its list
     set_auto_release(1);
@@ -2482,6 +2667,7 @@ module yuma_plu_tb;
     int release_cycle;
     /*verilator unroll_disable*/
     for (int r = 0; r < rounds; r++) begin
+      pool.clear(bank);
       /*verilator unroll_disable*/
       for (int q = 0; q < 32; q++)
         send(0, OP_ACQUIRE, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q), 15, r, 700 + q);
@@ -2489,18 +2675,32 @@ module yuma_plu_tb;
       /*verilator unroll_disable*/
       for (int q = 0; q < 32; q++)
         wait_granted(0, 700 + q);
+
+      // the last list opens after the other 31 have parked, so that its spare is entry 255
       /*verilator unroll_disable*/
       for (int q = 0; q < 32; q++) begin
+        if (q == 31) begin
+          settle("full pool");
+          /*verilator unroll_disable*/
+          for (int p = 0; p < 31; p++)
+            pool.park_mask(pool_x(bank, 5 + 7 * p), pool_y(bank, 5 + 7 * p), 15);
+        end
         send_one(q % 4, OP_ACQUIRE, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q), 15, q, 800 + q, accepted);
+        mark(q % 4, pool_x(bank, 5 + 7 * q), pool_y(bank, 5 + 7 * q));
         step(10);
       end
-      step(20);
+      settle("full pool, last list");
+      pool.park_mask(pool_x(bank, 222), pool_y(bank, 222), 15);
+      check_aim(pool.free_count(bank) == 0 && pool.spare_of(pool_x(bank, 222), pool_y(bank, 222), 3) == 255, "full pool",
+                $sformatf("bank %0d has %0d free entries and the last list's spare at %0d, aimed at none and 255", bank,
+                          pool.free_count(bank), pool.spare_of(pool_x(bank, 222), pool_y(bank, 222), 3)));
 
       // handing quad 13 over completes its waiter's acquire and frees eight entries
       send_one(0, OP_RELEASE, pool_x(bank, 96), pool_y(bank, 96), 15, 0, 713, release_cycle);
       expect_wakes(1, 813, release_cycle, 16'h8421, 4, 60, "full pool, quad handed over");
       send_one(1, OP_ACQUIRE, pool_x(bank, 222), pool_y(bank, 222), 8, 99, 850, accepted);
-      step(20);
+      mark(1, pool_x(bank, 222), pool_y(bank, 222));
+      settle("full pool, joining waiter");
 
       set_auto_release(1);
       hold_max = 2;
@@ -2540,21 +2740,37 @@ module yuma_plu_tb;
     wait_granted(0, 740);
     wait_granted(0, 741);
     /*verilator unroll_disable*/
-    for (int q = 0; q < 32; q++)
+    for (int q = 0; q < 32; q++) begin
       send(1 + q % 2, OP_ACQUIRE, pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2), 15, q, 800 + q);
-    wait_sent();
-    step(12 * 32);
+      mark(1 + q % 2, pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2));
+    end
+    settle("two pool shorts, fill");
+    pool.clear(bank);
+    /*verilator unroll_disable*/
+    for (int q = 0; q < 32; q++)
+      pool.park_mask(pool_x(bank, 4 * q + 2), pool_y(bank, 4 * q + 2), 15);
 
-    // each held acquire waits for one release of the owner, then parks all four pixels
+    // each held acquire waits for one release of the owner, then parks all four pixels, which a release of its own
+    // port to its quad can pass only after that
     /*verilator unroll_disable*/
     for (int h = 0; h < 2; h++) begin
+      int need;
+      need = park_need(held_core[h], 870 + h, pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15);
+      check_aim(pool.free_count(bank) < need, "two pool shorts",
+                $sformatf("bank %0d has %0d free entries for held acquire %0d, which needs %0d", bank,
+                          pool.free_count(bank), h, need));
       send_one(held_core[h], OP_ACQUIRE, pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15, 300 + 11 * h,
                870 + h, accepted);
       wait_pool_short(bank, 400);
       axi_expect(ADDR_POOL_SHORT_BANKS, pool_short_expected, $sformatf("held acquire %0d of bank %0d", h, bank));
       send_one(0, OP_RELEASE, pool_x(bank, 4 * h + 2), pool_y(bank, 4 * h + 2), 15, 0, 700 + h, release_cycle);
       expect_wakes(1 + h, 800 + h, release_cycle, 16'h8421, 4, 60, "owner's release under a short pool");
-      step(40);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++)
+        void'(pool.pop(pool_x(bank, 4 * h + 2), pool_y(bank, 4 * h + 2), i));
+      mark(held_core[h], pool_x(bank, held_address[h]), pool_y(bank, held_address[h]));
+      settle("two pool shorts, held acquire parked");
+      pool.park_mask(pool_x(bank, held_address[h]), pool_y(bank, held_address[h]), 15);
       axi_write(ADDR_STATUS, 32'h1);
       status_expected = 0;
       pool_short_expected = 0;
