@@ -71,3 +71,24 @@ reset-x-bad:
 		fi; \
 	done; \
 	exit $$failed
+
+# testbench with a pool case sent in another order that the interface allows
+BENCH_AIM_DIR = $(abspath $(BUILD))/bench_aim
+BENCH_AIM_FAULTS := pool_hole
+
+# passes only if each run fails, and on the case's aim alone
+.PHONY: bench-aim-bad
+bench-aim-bad:
+	mkdir -p $(BENCH_AIM_DIR)
+	@failed=0; \
+	for fault in $(BENCH_AIM_FAULTS); do \
+		log=$(BENCH_AIM_DIR)/$$fault.log; \
+		$(SIMULATE) -f tb/bench.f --top yuma_plu_tb +test=hot_bank +aim_fault=$$fault > $$log 2>&1; status=$$?; \
+		if grep -q '^BENCH FAIL' $$log && grep -q '^MISS.*lost its aim' $$log && \
+				! grep '^MISS' $$log | grep -qv 'lost its aim'; then \
+			echo "rejected +aim_fault=$$fault: $$(grep -m1 -o 'MISS.*' $$log)"; \
+		else \
+			echo "accepted +aim_fault=$$fault (exit $$status)"; grep -m3 '^MISS' $$log; tail -3 $$log; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
