@@ -187,3 +187,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 185,135 cells
      - `Repeat of the whole sign-off on a later commit <r7_repeat_signoff.rst>`_
+   * - t1
+     - 5c02664
+     - both
+     - bench, coverage, slice mutants
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - `Pool cases that keep their aim in every order <t1_pool_aim.rst>`_

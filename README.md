@@ -85,10 +85,11 @@ Known weaknesses, none of which fails a check:
   passed it with supply stack geometry that the first attempt of run r6 then
   failed on in other windows. Run r6's top also passed a second draw of 221
   windows; the windows that neither draw took are unchecked.
-- The bench's pool cases aim at chosen free-map entries by relying on the
-  order in which a bank performs spaced requests of one port to different
-  quads, which the interface leaves free; a design that reorders them would
-  still pass, but the cases would lose their aim.
+- The bench's random pool churn keeps each bank's waiters under a bound that
+  holds in every order the interface allows, but how close the real pools come
+  to full is not seen at the ports. The directed pool cases wait until the
+  parks they aim with have been performed, and check the entries they reach
+  (run t1).
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS at both levels and a passing `make signoff` count as
