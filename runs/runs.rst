@@ -190,7 +190,7 @@ routing. Figures that involve an SRAM rest on its typical-only model.
    * - t1
      - 5c02664
      - both
-     - bench, coverage, slice mutants
+     - bench, coverage, mutants
      -
      -
      - not run

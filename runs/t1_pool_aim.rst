@@ -93,15 +93,16 @@ Top coverage, lines                100% (664)       100% (664)
 Top coverage, branches             99.7% (296/297)  99.7% (296/297)
 Slice bench and coverage           pass             pass
 Slice mutants                      30 and 20        30 and 20
+Top mutants                        30 and 20        30 and 20
 ================================== ================ ================
 
 The figures come from the sign-off command's lock, design, bench and
 coverage checks of the top, its bench and coverage checks of the slice (100%
-of 375 lines and 174 branches), and its mutants check of the slice, which
-caught 30 of 30 and 20 of 20 in control logic. The slice's figures before
-the change are those of run r6, whose bench is the one at 219bb58. The
-uncovered branch of the top is the saturation arm of the counters' adder, as
-before.
+of 375 lines and 174 branches), and its mutants checks of both levels. Each
+level caught 30 of 30 mutants, and 20 of 20 in control logic (the top's
+check took 9 minutes). The figures of the slice and of the mutants before the change
+are those of run r6, whose bench is the one at 219bb58. The uncovered
+branch of the top is the saturation arm of the counters' adder, as before.
 
 A run outside the bench, with a probe of every bank's free map that the
 bench itself may not read, found the pool model's count of free entries
@@ -109,11 +110,11 @@ equal to the RTL's at all 342 checks of the hot-bank and error runs, and the
 set of entries in use equal wherever a case judges entries rather than
 counts.
 
-What stays unchecked: how close the churn's real pools come to full, which
-the ports do not show (the probe above saw 0 to 8 free entries at the
+How close the churn's real pools come to full stays unchecked, since the
+ports do not show it (the probe above saw 0 to 8 free entries at the
 fullest, on this RTL only). Which of core 1's acquires is held in
 ``pool_short_many`` is still the bank's choice, as the case needs only some
 held acquire. The markers rely on ``NONOWNER_RELEASES`` counting a release
 only once its bank has performed it, which follows from the counter's
 meaning but is not one of the interface's ordering rules. CI does not run
-``make bench-aim-bad``, and the top's mutants were not run.
+``make bench-aim-bad``.
