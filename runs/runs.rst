@@ -209,3 +209,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - not run
      - 185,135 cells
      - `Hand-off folder <h2_handoff.rst>`_
+   * - t1
+     - 5c02664
+     - both
+     - bench, coverage, mutants
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - `Pool cases that keep their aim in every order <t1_pool_aim.rst>`_
