@@ -209,7 +209,7 @@ ci-layout:
 	$(MAKE) check-floorplan-bad CHECK_LEVELS=plu_slice
 	$(MAKE) scan-plu_slice
 	$(MAKE) scan-bad SCAN_LEVELS=plu_slice
-	$(MAKE) reset-x reset-x-bad
+	$(MAKE) reset-x reset-x-bad bench-aim-bad
 
 .PHONY: clean
 clean:

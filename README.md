@@ -128,7 +128,7 @@ models, and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, coverage, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, and the four-state reset run and its bad cases |
+| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, coverage, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, the four-state reset run and its bad cases, and the pool case sent in another allowed order, which must fail on its aim |
 | `make` | both levels to routed views and GDS, and the pictures |
 | `make final-yuma_plu` | both levels to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
