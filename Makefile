@@ -32,12 +32,12 @@ LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
 MERGE_GDS = $(KLAYOUT) -b -r scripts/def2gds.py -rd tech=$(LAYOUT_TECH) -rd empty='^fakeram'
 
-$(SLICE_FINAL)/plu_slice.gds: scripts/def2gds.py $(SLICE_FINAL)/plu_slice.def
+$(SLICE_FINAL)/plu_slice.gds: $(call content,scripts/def2gds.py) $(SLICE_FINAL)/plu_slice.def
 	$(MERGE_GDS) -rd design=$(SLICE_FINAL)/plu_slice.def -rd out=$@ \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
 		> $(SLICE_FINAL)/logs/gds.log 2>&1 || (tail $(SLICE_FINAL)/logs/gds.log; exit 1)
 
-$(TOP_FINAL)/yuma_plu.gds: scripts/def2gds.py $(TOP_FINAL)/yuma_plu.def $(SLICE_FINAL)/plu_slice.gds
+$(TOP_FINAL)/yuma_plu.gds: $(call content,scripts/def2gds.py) $(TOP_FINAL)/yuma_plu.def $(SLICE_FINAL)/plu_slice.gds
 	$(MERGE_GDS) -rd design=$(TOP_FINAL)/yuma_plu.def -rd out=$@ \
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef" \
 		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
