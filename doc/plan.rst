@@ -472,6 +472,38 @@ assertion is meant to reach the synchronizer at any time. ``test_mode`` is
 static and set by case analysis.
 
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Each level is repaired to a margin above its sign-off limits, because the
+router times with its own extraction and the top sees the slices only through
+their abstract.
+
+======== ========================= ========================= ====================
+Level    Before routing            On extracted wires        Outputs, extra hold
+======== ========================= ========================= ====================
+slice    setup 10 ps, hold 10 ps   setup 5 ps, hold 8 ps
+top      setup 10 ps, hold 10 ps   setup 15 ps, hold 8 ps    50 ps
+======== ========================= ========================= ====================
+
+The slice needs little setup margin after routing. Its worst paths, in the
+input queue, are judged by its own sign-off, which reads them 4 ps better
+than the router does (run r9: +31.4 ps in the router, +35.1 ps in sign-off).
+The top keeps 15 ps, because its sign-off read it 8 ps worse than the router
+did in run r8 (+15.7 ps against +7.8 ps), and because the request ports are
+timed flat against the mean arrival of all registers, which at the slow
+corner lies up to 5 ps after the port block's. Both levels keep 8 ps of hold
+on extracted wires, which their sign-off runs read as 11.9 ps and more
+(run r9).
+
+The top's outputs are repaired for hold against a reference 50 ps later than
+the port block's mean arrival. Flat timing counts the output budgets from the
+mean arrival of all registers, which at the fast corner lies in a slice 27 ps
+after the port block's mean, and that register shares less of the clock tree
+with the launching registers, so 16 ps less pessimism is removed. Without the
+extra hold, the wake outputs missed hold by 2.5 ps in flat timing once their
+buffers stood at the pins. The outputs have over 200 ps of setup to spare.
+
 RTL freeze
 ----------
 

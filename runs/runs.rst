@@ -220,3 +220,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - not run
      -
      - `Pool cases that keep their aim in every order <t1_pool_aim.rst>`_
+   * - r8
+     - 219bb58, outline goals in the limits
+     - both
+     - make signoff: GDS, both sign-off runs, flat timing, own checks
+     - +7.8 top, +35.1 slice, +11.1 flat
+     - 0
+     - +11.2 top, +12.4 slice, +11.8 flat
+     - 0
+     - 0
+     - 185,135 cells
+     - `Closing the thinnest margins <r9_closure.rst>`_
+   * - r9
+     - 709b2ff
+     - both
+     - make signoff: GDS, both sign-off runs, flat timing, own checks
+     - +66.6 top, +35.1 slice, +31.4 flat
+     - 0
+     - +11.9 top, +12.4 slice, +11.7 flat
+     - 0
+     - 0
+     - 184,519 cells
+     - `Closing the thinnest margins <r9_closure.rst>`_
