@@ -93,21 +93,23 @@ which is the budget less the worst outside part and the window's upper end
 less the budget.
 
 The clock offsets include the 5% derates of the clock paths. At the slow
-corner they lie between 29 and 35 ps for the inputs and between 23 and 30 ps
+corner they lie between 32 and 42 ps for the inputs and between 18 and 26 ps
 for the outputs. The top's registers are clocked slightly earlier than the
-slices' registers there, with a mean arrival of 525.4 ps against 529.4 to
-531.3 ps. The derates delay a launch from the top and advance a capture by
+slices' registers there, with a mean arrival of 520.1 ps against 520.2 to
+522.1 ps. The derates delay a launch from the top and advance a capture by
 the top by more than that difference, so every offset is positive. The top
 path grows with the distance between the top station and the pin, and a line
 fitted to it over the eight placements shows how much of it is wire.
 
-All figures come from run r6's final views, the flat timing of the routed
+All figures come from run r9's final views, the flat timing of the routed
 views of both levels with the extracted parasitics of each, at the slow
 corner in the functional mode and with the clocks of both built trees. In
-these views every top port has a buffer, and the routed top is repaired to a
-setup margin of 15 ps. The SRAMs have a typical view only, derated by 10%
-each way, so paths through them remain estimates. Figures are rounded to
-1 ps, so a sum can differ from its parts by 1 ps.
+these views every top port has its buffer at the pin, and the routed top is
+repaired to a setup margin of 15 ps. Hold is repaired to the margins given in
+the Yuma-PLU plan, Repair margins, with 50 ps more at the top's outputs. The
+SRAMs have a typical view only, derated by 10% each way, so paths through them
+remain estimates. Figures are rounded to 1 ps, so a sum can differ from its
+parts by 1 ps.
 
 
 Request
@@ -116,20 +118,20 @@ Request
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice7``
-distance from the link register to the pin                407 um
-top path at that distance                                 692 ps
-link register clock to output                             96 ps
-clock offset                                              34 ps
-**outside part**                                          **822 ps**
-inside part, worst of the eight (``u_slice5``)            236 ps
-window for the budget                                     822 to 974 ps
+worst placement                                           ``u_slice2``
+distance from the link register to the pin                278 um
+top path at that distance                                 755 ps
+link register clock to output                             98 ps
+clock offset                                              35 ps
+**outside part**                                          **888 ps**
+inside part, worst of the eight (``u_slice2``)            234 ps
+window for the budget                                     888 to 976 ps
 **budget**                                                **930 ps**
 budget in the slice's constraints now                     930 ps
-margin to the outside part                                108 ps
-margin to the inside part                                 44 ps
-top path fitted over the eight placements                 195 ps + 1.45 ps/um
-worst flat setup slack, slow corner                       +199 ps, ``u_slice1``
+margin to the outside part                                42 ps
+margin to the inside part                                 46 ps
+top path fitted over the eight placements                 238 ps + 1.48 ps/um
+worst flat setup slack, slow corner                       +137 ps, ``u_slice2``
 worst flat hold slack, fast corner                        +34 ps, ``u_slice0``
 ========================================================= =====================
 
@@ -138,12 +140,17 @@ by ``in_valid``, so ``req_valid`` drives no enable across it. Its bits stand
 along the west edge, near the northwest corner and along the south edge, up
 to 86 um inside the slice.
 
-``u_slice7``, in the fourth column of the north row, is the worst placement,
-5 ps ahead of ``u_slice1`` with 817 ps and 9 ps ahead of ``u_slice2`` with
-813 ps. Its top path is the longest of the group, but only 5 ps longer than
-that of ``u_slice1``, although its pin is 407 um from the link register and
-that of ``u_slice1`` only 149 um. Of all groups, the request link has the
-least margin to its inside part.
+``u_slice2``, in the third column of the south row, is the worst placement,
+22 ps ahead of ``u_slice7`` with 866 ps and 28 ps ahead of ``u_slice1`` with
+860 ps. Its top path of 755 ps is the longest of the group, although its pin
+is 278 um from the link register. That of ``u_slice7``, 407 um away, takes
+730 ps, and that of ``u_slice1``, 149 um away, 732 ps. The inside part of
+``u_slice2`` also sets the window's upper end.
+
+Of all groups, the request link has the least margin on both sides, 42 ps to
+the outside part and 46 ps to the inside part. The wake credit follows with
+48 ps to the outside part of ``u_slice6``, and every other margin is 71 ps or
+more.
 
 
 Wake
@@ -152,32 +159,31 @@ Wake
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice7``
-distance from the pin to the top wake buffer              379 um
-top path at that distance                                 759 ps
-wake buffer setup                                         30 ps
-clock offset                                              23 ps
-**outside part**                                          **811 ps**
-inside part, worst of the eight (``u_slice3``)            279 ps
-window for the budget                                     811 to 931 ps
+worst placement                                           ``u_slice6``
+distance from the pin to the top wake buffer              262 um
+top path at that distance                                 714 ps
+wake buffer setup                                         33 ps
+clock offset                                              18 ps
+**outside part**                                          **765 ps**
+inside part, worst of the eight (``u_slice5``)            279 ps
+window for the budget                                     765 to 931 ps
 **budget**                                                **860 ps**
 budget in the slice's constraints now                     860 ps
-margin to the outside part                                49 ps
+margin to the outside part                                95 ps
 margin to the inside part                                 71 ps
-top path fitted over the eight placements                 377 ps + 1.11 ps/um
-worst flat setup slack, slow corner                       +157 ps, ``u_slice7``
-worst flat hold slack, fast corner                        +77 ps, ``u_slice0``
+top path fitted over the eight placements                 282 ps + 1.37 ps/um
+worst flat setup slack, slow corner                       +189 ps, ``u_slice2``
+worst flat hold slack, fast corner                        +73 ps, ``u_slice0``
 ========================================================= =====================
 
 The top wake buffer writes its free entry in every cycle in which it is not
 full, and ``wake_valid`` moves only the write index and the count. The link
 therefore drives no enable of the buffer's 104 flops.
 
-The wake budget holds in every placement. It is 49 ps above the outside part
-of ``u_slice7``, the least margin to an outside part of all groups.
-``u_slice6`` (774 ps) and ``u_slice2`` (773 ps) follow within 38 ps of it. The
-budget is 71 ps below the window's upper end, which the inside part of
-``u_slice3`` sets.
+The wake budget holds in every placement. It is 95 ps above the outside part
+of ``u_slice6``. ``u_slice2`` (764 ps), ``u_slice3`` (761 ps) and
+``u_slice7`` (760 ps) follow within 5 ps of it. The budget is 71 ps below the
+window's upper end, which the inside part of ``u_slice5`` sets.
 
 
 Wake credit
@@ -186,21 +192,21 @@ Wake credit
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice1``
-distance from the credit register to the pin              155 um
-top path at that distance                                 585 ps
-credit register clock to output                           85 ps
-clock offset                                              33 ps
-**outside part**                                          **702 ps**
+worst placement                                           ``u_slice6``
+distance from the credit register to the pin              249 um
+top path at that distance                                 634 ps
+credit register clock to output                           96 ps
+clock offset                                              41 ps
+**outside part**                                          **772 ps**
 inside part, worst of the eight (``u_slice3``)            294 ps
-window for the budget                                     702 to 916 ps
+window for the budget                                     772 to 916 ps
 **budget**                                                **820 ps**
 budget in the slice's constraints now                     820 ps
-margin to the outside part                                118 ps
+margin to the outside part                                48 ps
 margin to the inside part                                 96 ps
-top path fitted over the eight placements                 159 ps + 1.23 ps/um
-worst flat setup slack, slow corner                       +218 ps, ``u_slice1``
-worst flat hold slack, fast corner                        +47 ps, ``u_slice4``
+top path fitted over the eight placements                 140 ps + 1.42 ps/um
+worst flat setup slack, slow corner                       +162 ps, ``u_slice6``
+worst flat hold slack, fast corner                        +52 ps, ``u_slice4``
 ========================================================= =====================
 
 
@@ -210,21 +216,21 @@ Request credit
 ============================================================ =====================
 Item                                                         Value
 ============================================================ =====================
-worst placement                                              ``u_slice1``
-distance from the pin to the credit register's input gate    119 um
-top path at that distance                                    648 ps
-credit register setup                                        36 ps
-clock offset                                                 28 ps
-**outside part**                                             **712 ps**
-inside part, worst of the eight (``u_slice2``, ``u_slice5``) 215 ps
-window for the budget                                        712 to 995 ps
+worst placement                                              ``u_slice6``
+distance from the pin to the credit register's input gate    235 um
+top path at that distance                                    676 ps
+credit register setup                                        30 ps
+clock offset                                                 19 ps
+**outside part**                                             **725 ps**
+inside part, worst of the eight (``u_slice7``)               226 ps
+window for the budget                                        725 to 984 ps
 **budget**                                                   **890 ps**
 budget in the slice's constraints now                        890 ps
-margin to the outside part                                   178 ps
-margin to the inside part                                    105 ps
-top path fitted over the eight placements                    192 ps + 1.28 ps/um
-worst flat setup slack, slow corner                          +292 ps, ``u_slice1``
-worst flat hold slack, fast corner                           +83 ps, ``u_slice0``
+margin to the outside part                                   165 ps
+margin to the inside part                                    94 ps
+top path fitted over the eight placements                    217 ps + 1.33 ps/um
+worst flat setup slack, slow corner                          +279 ps, ``u_slice6``
+worst flat hold slack, fast corner                           +85 ps, ``u_slice0``
 ============================================================ =====================
 
 The distance is measured to the gate in front of the credit register. The
@@ -239,29 +245,29 @@ Item                                                      Value
 ========================================================= =====================
 worst placement                                           ``u_slice7``
 distance from the pin to the event register               486 um
-top path at that distance                                 711 ps
-event register setup                                      45 ps
-clock offset                                              23 ps
-**outside part**                                          **779 ps**
-inside part, worst of the eight (``u_slice3``)            283 ps
-window for the budget                                     779 to 927 ps
+top path at that distance                                 700 ps
+event register setup                                      40 ps
+clock offset                                              24 ps
+**outside part**                                          **764 ps**
+inside part, worst of the eight (``u_slice5``)            279 ps
+window for the budget                                     764 to 931 ps
 **budget**                                                **860 ps**
 budget in the slice's constraints now                     860 ps
-margin to the outside part                                81 ps
-margin to the inside part                                 67 ps
-top path fitted over the eight placements                 360 ps + 0.78 ps/um
-worst flat setup slack, slow corner                       +246 ps, ``u_slice4``
-worst flat hold slack, fast corner                        +73 ps, ``u_slice0``
+margin to the outside part                                96 ps
+margin to the inside part                                 71 ps
+top path fitted over the eight placements                 235 ps + 1.05 ps/um
+worst flat setup slack, slow corner                       +225 ps, ``u_slice3``
+worst flat hold slack, fast corner                        +80 ps, ``u_slice4``
 ========================================================= =====================
 
-The events budget holds in every placement. It is 81 ps above the outside
-part of ``u_slice7`` and 67 ps below the window's upper end, which the inside
-part of ``u_slice3`` sets.
+The events budget holds in every placement. It is 96 ps above the outside
+part of ``u_slice7`` and 71 ps below the window's upper end, which the inside
+part of ``u_slice5`` sets.
 
-The top path of this group follows the distance only loosely. ``u_slice4``
-is 131 um from its event registers and has a top path of 670 ps, more than
-``u_slice5`` at 259 um with 495 ps and ``u_slice3`` at 404 um with 637 ps, so
-the fitted line says little about the wire of this group.
+The top path of this group grows with the distance in all placements but one.
+``u_slice5`` is 259 um from its event registers and has a top path of 607 ps,
+more than ``u_slice2`` at 288 um with 583 ps and ``u_slice6`` at 369 um with
+596 ps.
 
 
 Reset
@@ -270,21 +276,21 @@ Reset
 ========================================================= =====================
 Item                                                      Value
 ========================================================= =====================
-worst placement                                           ``u_slice5``
-distance from the reset register to the pin               206 um
-top path at that distance                                 456 ps
-reset register clock to output                            94 ps
-clock offset                                              34 ps
-**outside part**                                          **584 ps**
-inside part, worst of the eight (``u_slice6``)            441 ps
-window for the budget                                     584 to 769 ps
+worst placement                                           ``u_slice2``
+distance from the reset register to the pin               358 um
+top path at that distance                                 442 ps
+reset register clock to output                            95 ps
+clock offset                                              38 ps
+**outside part**                                          **575 ps**
+inside part, worst of the eight (``u_slice5``)            446 ps
+window for the budget                                     575 to 764 ps
 **budget**                                                **680 ps**
 budget in the slice's constraints now                     680 ps
-margin to the outside part                                96 ps
-margin to the inside part                                 89 ps
-top path fitted over the eight placements                 238 ps + 0.41 ps/um
-worst flat setup slack, slow corner                       +187 ps, ``u_slice5``
-worst flat hold slack, fast corner                        +115 ps, ``u_slice0``
+margin to the outside part                                105 ps
+margin to the inside part                                 84 ps
+top path fitted over the eight placements                 156 ps + 0.52 ps/um
+worst flat setup slack, slow corner                       +194 ps, ``u_slice2``
+worst flat hold slack, fast corner                        +106 ps, ``u_slice0``
 ========================================================= =====================
 
 The inside part of the reset is the buffer tree that takes ``rst_n`` to every
@@ -306,14 +312,14 @@ Outside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 216     426   207         141     255    321
-``u_slice1`` 817     740   702         712     608    575
-``u_slice2`` 813     773   657         629     703    438
-``u_slice3`` 799     749   683         558     705    571
-``u_slice4`` 301     277   194         148     740    346
-``u_slice5`` 585     755   543         369     566    584
-``u_slice6`` 784     774   659         568     733    518
-``u_slice7`` 822     811   625         683     779    500
+``u_slice0`` 218     238   242         142     232    280
+``u_slice1`` 860     722   694         581     528    466
+``u_slice2`` 888     764   647         665     647    575
+``u_slice3`` 840     761   698         715     707    420
+``u_slice4`` 298     244   199         142     439    301
+``u_slice5`` 788     688   536         576     672    444
+``u_slice6`` 833     765   772         725     669    467
+``u_slice7`` 866     760   748         518     764    514
 budget       930     860   820         890     860    680
 ============ ======= ===== =========== ======= ====== =====
 
@@ -323,14 +329,14 @@ Inside parts:
 Instance     Request Wake  Wake credit Request Events Reset
                                        credit
 ============ ======= ===== =========== ======= ====== =====
-``u_slice0`` 229     274   289         197     270    441
-``u_slice1`` 229     272   290         206     266    432
-``u_slice2`` 234     269   292         215     279    439
-``u_slice3`` 233     279   294         214     283    434
-``u_slice4`` 226     268   287         197     266    440
-``u_slice5`` 236     270   283         215     274    439
-``u_slice6`` 236     276   292         208     281    441
-``u_slice7`` 233     263   290         208     273    439
+``u_slice0`` 229     272   275         196     270    442
+``u_slice1`` 228     266   292         211     266    439
+``u_slice2`` 234     273   288         206     263    441
+``u_slice3`` 229     269   294         209     278    438
+``u_slice4`` 226     266   286         197     265    445
+``u_slice5`` 232     279   293         208     279    446
+``u_slice6`` 227     271   277         206     274    441
+``u_slice7`` 228     260   292         226     277    437
 1,210 less   280     350   390         320     350    530
 the budget
 ============ ======= ===== =========== ======= ====== =====
