@@ -242,3 +242,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 184,519 cells
      - `Closing the thinnest margins <r9_closure.rst>`_
+   * - d1
+     - the layouts of r9
+     - both
+     - five further DRC draws a level
+     -
+     -
+     -
+     -
+     - 0 beyond stock classes
+     -
+     - `Further DRC draws on the released layouts <d1_drc_draws.rst>`_
+   * - r10
+     - d5c8e91
+     - both
+     - make signoff, release runs, make handoff, top mutants
+     - +66.6 top, +35.1 slice, +31.4 flat
+     - 0
+     - +11.9 top, +12.4 slice, +11.7 flat
+     - 0
+     - 0
+     - 184,519 cells
+     - `Whole sign-off of the release candidate <r10_release.rst>`_

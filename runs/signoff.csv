@@ -21,16 +21,16 @@ yuma_plu,bench_hot_bank_stall_pct,86.28
 yuma_plu,bench_ops_per_cycle,4
 yuma_plu,bench_random_ops_per_cycle,3.87
 yuma_plu,bench_release_wake_cycles,10
-yuma_plu,cell_area_um2,3738.56
+yuma_plu,cell_area_um2,3737.76
 yuma_plu,core_area_um2,109395
 yuma_plu,die_area_um2,109395
 yuma_plu,excepted_endpoints,28
 yuma_plu,exceptions,8
-yuma_plu,hold_slack_ns,0.011164
+yuma_plu,hold_slack_ns,0.011877
 yuma_plu,max_delays_ns,1.25
 yuma_plu,period_ns,1.25
-yuma_plu,power_mw,190.582
-yuma_plu,setup_slack_ns,0.007809
+yuma_plu,power_mw,190.678
+yuma_plu,setup_slack_ns,0.066633
 yuma_plu,synth_cells,16033
 yuma_plu,timed_endpoints,14210
-yuma_plu,wire_length_um,404077
+yuma_plu,wire_length_um,367989

@@ -22,50 +22,52 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views.
 
-The design is signed off: in run r6, `make signoff` rebuilt both levels from
-a clean checkout of commit bd76f4f, and the sign-off command gave SIGNOFF PASS
+The design is signed off: in run r10, `make signoff` rebuilt both levels from
+a clean checkout of commit d5c8e91, and the sign-off command gave SIGNOFF PASS
 for the slice and for the top in that one build folder, with the project's
-own checks passing after them. Run r7 repeated `make signoff` from a clean
-checkout of commit 3f0df0d and gave SIGNOFF PASS at both levels with the same
-figures. Both levels are routed, filled and merged to
-GDS, and timed flat across the hierarchy, which meets setup and hold at both
-corners in both modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze),
-with the outlines that it gives.
+own checks passing after them, and `make handoff` built every hand-off view
+from it with its read-back checks passing. The sign-off command's release run
+(`--release`) passed for the slice, and failed for the top only because the
+recorded figures (`runs/signoff.csv`) were still those of run r8; run r10's
+figures are now recorded, and the release runs are repeated on the commit
+that holds them. Both levels are routed, filled and merged to GDS, and timed
+flat across the hierarchy, which meets setup and hold at both corners in both
+modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze), with the
+outlines that it gives, which the locked limits hold as goals.
 
 Targets and results
 -------------------
 
-All figures come from run r6 (`runs/r6_whole_signoff.rst`): the routed levels
-that `make signoff` built from commit bd76f4f, the whole sign-off run of each
-level on them, their flat timing across both levels from extracted
-parasitics, the scan shift of their netlists and the project's target checks.
-The commits after bd76f4f change documents and run records, and move the
-route stage's last steps of both levels into one procedure. Run r7
-(`runs/r7_repeat_signoff.rst`) rebuilt commit 3f0df0d from a clean checkout
-and signed it off; every figure below that the run measures came out the same
-as in run r6 (the port budgets were not derived again). SRAM timing rests on the macros' typical-only model with 10% derates, so every
+All figures come from run r10 (`runs/r10_release.rst`): the routed levels that
+`make signoff` built from commit d5c8e91, the whole sign-off run of each level
+on them, their flat timing across both levels from extracted parasitics, the
+scan shift of their netlists and the project's target checks. The layouts of
+run r10 equal those of run r9 (`runs/r9_closure.rst`), on which the port
+budgets were derived again and the further DRC draws of run d1 were run. SRAM
+timing rests on the macros' typical-only model with 10% derates, so every
 figure that involves an SRAM is an estimate, and so are the SRAMs' power and
 the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +11.1 ps (func), +1,048.2 ps (shift); slice sign-off +35.1 ps; top sign-off +7.8 ps | run r6 |
-| Hold at SS and FF | 8 ps uncertainty | flat: +11.8 ps at FF in both modes; slice sign-off +12.4 ps; top sign-off +11.2 ps at FF | run r6 |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r6 |
-| Clock insertion | 595 ps, 715 ps through the AXI divider | 543.4 ps, 633.4 ps (slow corner, flat) | run r6 |
-| Clock skew, every slice and top flop | 100 ps | 23.7 ps slow, 45.3 ps fast (flat) | run r6 |
-| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r6 |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r6 |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r6 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r6 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | run r6 |
-| Cells | about 174,000 as placed | 185,135 routed (slice 19,426, top 29,727) | run r6 |
-| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | run r6 |
-| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | run r6 |
-| SLVT share | at most 25% | 2.69% in all (slice 1.60%, top 8.43%) | run r6 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.28% (VDD), 0.30% (VSS); top 1.07% (VDD), 1.17% (VSS), with each slice at 22.75 mW; 1.47% in all | run r6 |
-| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, the least margin 44 ps | `doc/budgets.rst`, run r6 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (29 checks) | run r6 |
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +31.4 ps (func), +1,123.6 ps (shift); slice sign-off +35.1 ps; top sign-off +66.6 ps | run r10 |
+| Hold at SS and FF | 8 ps uncertainty | flat: +11.7 ps at FF in both modes; slice sign-off +12.4 ps; top sign-off +11.9 ps at FF | run r10 |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r10 |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow corner, flat) | run r10 |
+| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | run r10 |
+| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r10 |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r10 |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r10 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r10 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | run r10 |
+| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | run r10 |
+| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | run r10 |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um; outline goals pass at both levels | run r10 |
+| SLVT share | at most 25% | 3.00% in all (slice 1.60%, top 10.49%) | run r10 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.28% (VDD), 0.30% (VSS); top 0.94% (VDD), 1.17% (VSS), with each slice at 22.75 mW; 1.47% in all | run r10 |
+| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, the least margin 42 ps | `doc/budgets.rst`, run r9 |
+| DRC | no class of marker beyond a stock block's | none, in the sign-off's draw and five further draws at each level | runs r10 and d1 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks); the lock check runs in the working copy | run r10 |
 
 Status
 ------
@@ -77,29 +79,37 @@ fill and GDS of both levels, the slice's abstract with one timing view a
 corner, flat timing across the hierarchy at both corners in both modes, the
 per-slice port budgets, the bus plan, the scan shift simulation through all
 36 chains of the routed netlists, the four-state run after reset, the
-project's target checks (utilization, outline, channels, pin sides and core
-order, SLVT share, IR drop of both levels added, insertion and skew), and the
-whole sign-off of both levels in one `make signoff` run. The pending list
+project's target checks, the whole sign-off of both levels in one
+`make signoff` run, the hand-off views of `make handoff`
+with their read-back checks, and the integration notes. The pending list
 (`signoff/pending`) is empty.
 
 Known weaknesses, none of which fails a check:
 
-- The top's setup margin in sign-off is 7.8 ps, on a core request input into
-  its skid buffer, and the request link's budget has the least room to its
-  inside part (44 ps).
+- The request link's budget has the least room of the six port groups, 42 ps
+  above the worst outside part and 46 ps below the end of its window, because
+  the top's repair meets the slice's real input path and not the budget.
 - The IR drop of the top rests on a model of the chip's bumps (16 um pads,
   50 um apart for each rail, see the Yuma-PLU plan, Power grid). Fed at one
   point a bump, a trial of the same grid on run r4's top dropped 3.04% on VSS
   (run r5).
-- The sign-off DRC runs the deck on 221 of the top's 1,104 windows. Run r4
-  passed it with supply stack geometry that the first attempt of run r6 then
-  failed on in other windows. Run r6's top also passed a second draw of 221
-  windows; the windows that neither draw took are unchecked.
+- Each draw of the sign-off DRC runs the deck on 221 of the top's 1,104
+  windows and 36 of the slice's 121. The windows that none of the six draws
+  of each level took are unchecked (run d1).
 - The bench's random pool churn keeps each bank's waiters under a bound that
   holds in every order the interface allows, but how close the real pools come
   to full is not seen at the ports. The directed pool cases wait until the
   parks they aim with have been performed, and check the entries they reach
   (run t1).
+- The unit's Liberty views do not mark which `clk` edges are AXI edges, and
+  their delay arcs carry no derates, so a parent must add the AXI multicycle
+  and the unit's derates itself (see the integration notes, Hand-off views,
+  and run h1).
+- The top's equivalence check proves all but 3 of its 10,386 compare points;
+  those three (`u_axi.nonowner_increment[1]` to `[3]`) rest on 20,000 random
+  cycles, which the check accepts.
+- Only the placement R0 of the unit was signed off; MX, MY and R180 rest on
+  the argument in the integration notes.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS at both levels and a passing `make signoff` count as
@@ -115,7 +125,7 @@ Documents
 | doc/budgets.rst | the slice's port budgets and their derivation from the top's flat timing |
 | doc/bus_plan.rst | every request and wake bus: stations, layers, repeater sites, flat slack |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
-| doc/integration.rst | connections, clocks, resets and test for the cluster |
+| doc/integration.rst | for the chip: outline and pins, orientations, routing over the unit and its halo, supply and bumps, clock entry, port budgets, resets, `axi_phase`, scan, hand-off views, known weaknesses |
 | runs/runs.rst | table of the runs, with a record of each that decided something |
 | tools/README.rst | the tools, their versions and which step each runs |
 
