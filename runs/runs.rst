@@ -264,3 +264,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 184,519 cells
      - `Whole sign-off of the release candidate <r10_release.rst>`_
+   * - r11
+     - 3fd74e9, release 1.0
+     - both
+     - make signoff, release runs at both levels, make handoff, top mutants
+     - +66.6 top, +35.1 slice, +31.4 flat
+     - 0
+     - +11.9 top, +12.4 slice, +11.7 flat
+     - 0
+     - 0
+     - 184,519 cells
+     - `Release 1.0 <r11_release.rst>`_

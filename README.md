@@ -22,52 +22,51 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views.
 
-The design is signed off: in run r10, `make signoff` rebuilt both levels from
-a clean checkout of commit d5c8e91, and the sign-off command gave SIGNOFF PASS
-for the slice and for the top in that one build folder, with the project's
-own checks passing after them, and `make handoff` built every hand-off view
-from it with its read-back checks passing. The sign-off command's release run
-(`--release`) passed for the slice, and failed for the top only because the
-recorded figures (`runs/signoff.csv`) were still those of run r8; run r10's
-figures are now recorded, and the release runs are repeated on the commit
-that holds them. Both levels are routed, filled and merged to GDS, and timed
-flat across the hierarchy, which meets setup and hold at both corners in both
-modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze), with the
-outlines that it gives, which the locked limits hold as goals.
+Release 1.0 is commit 3fd74e9, and the design is signed off. In run r11,
+`make signoff` rebuilt both levels from a clean checkout of that commit, and
+the sign-off command gave SIGNOFF PASS for the slice and for the top in that
+one build folder, with the project's own checks passing after them. The
+sign-off command's release runs (`--release`) passed at both levels on the
+same build, and `make handoff` built every hand-off view from it with its
+read-back checks passing. Both levels are routed, filled and merged to GDS,
+and timed flat across the hierarchy, which meets setup and hold at both
+corners in both modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze),
+with the outlines that it gives, which the locked limits hold as goals.
 
 Targets and results
 -------------------
 
-All figures come from run r10 (`runs/r10_release.rst`): the routed levels that
-`make signoff` built from commit d5c8e91, the whole sign-off run of each level
+All figures come from run r11 (`runs/r11_release.rst`): the routed levels that
+`make signoff` built from commit 3fd74e9, the whole sign-off run of each level
 on them, their flat timing across both levels from extracted parasitics, the
-scan shift of their netlists and the project's target checks. The layouts of
-run r10 equal those of run r9 (`runs/r9_closure.rst`), on which the port
-budgets were derived again and the further DRC draws of run d1 were run. SRAM
+scan shift of their netlists and the project's target checks. Run r10
+(`runs/r10_release.rst`, commit d5c8e91) gave the same figures. The layouts of
+both equal those of run r9 (`runs/r9_closure.rst`), on which the port budgets
+were derived again and the further DRC draws of run d1 were run. SRAM
 timing rests on the macros' typical-only model with 10% derates, so every
 figure that involves an SRAM is an estimate, and so are the SRAMs' power and
 the IR drop that follows from it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +31.4 ps (func), +1,123.6 ps (shift); slice sign-off +35.1 ps; top sign-off +66.6 ps | run r10 |
-| Hold at SS and FF | 8 ps uncertainty | flat: +11.7 ps at FF in both modes; slice sign-off +12.4 ps; top sign-off +11.9 ps at FF | run r10 |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r10 |
-| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow corner, flat) | run r10 |
-| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | run r10 |
-| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r10 |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r10 |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r10 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r10 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | run r10 |
-| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | run r10 |
-| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | run r10 |
-| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um; outline goals pass at both levels | run r10 |
-| SLVT share | at most 25% | 3.00% in all (slice 1.60%, top 10.49%) | run r10 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.28% (VDD), 0.30% (VSS); top 0.94% (VDD), 1.17% (VSS), with each slice at 22.75 mW; 1.47% in all | run r10 |
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +31.4 ps (func), +1,123.6 ps (shift); slice sign-off +35.1 ps; top sign-off +66.6 ps | run r11 |
+| Hold at SS and FF | 8 ps uncertainty | flat: +11.7 ps at FF in both modes; slice sign-off +12.4 ps; top sign-off +11.9 ps at FF | run r11 |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r11 |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow corner, flat) | run r11 |
+| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | run r11 |
+| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r11 |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r11 |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r11 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r11 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | run r11 |
+| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | run r11 |
+| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | run r11 |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um; outline goals pass at both levels | run r11 |
+| SLVT share | at most 25% | 3.00% in all (slice 1.60%, top 10.49%) | run r11 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.28% (VDD), 0.30% (VSS); top 0.94% (VDD), 1.17% (VSS), with each slice at 22.75 mW; 1.47% in all | run r11 |
 | Port budgets for one slice abstract | hold in all eight placements | all six groups hold, the least margin 42 ps | `doc/budgets.rst`, run r9 |
-| DRC | no class of marker beyond a stock block's | none, in the sign-off's draw and five further draws at each level | runs r10 and d1 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks); the lock check runs in the working copy | run r10 |
+| DRC | no class of marker beyond a stock block's | none, in the sign-off's draw and five further draws at each level | runs r11 and d1 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks); with `--release` and the lock check, slice 29 and top 30 checks passed | run r11 |
 
 Status
 ------
@@ -80,7 +79,7 @@ corner, flat timing across the hierarchy at both corners in both modes, the
 per-slice port budgets, the bus plan, the scan shift simulation through all
 36 chains of the routed netlists, the four-state run after reset, the
 project's target checks, the whole sign-off of both levels in one
-`make signoff` run, the hand-off views of `make handoff`
+`make signoff` run and with `--release`, release 1.0, the hand-off views of `make handoff`
 with their read-back checks, and the integration notes. The pending list
 (`signoff/pending`) is empty.
 
