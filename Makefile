@@ -21,6 +21,28 @@ $(BUILD)/stamps/%.sum: % FORCE
 	@sum=$$(sha1sum < $<); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo "$$sum" > $@
 .PHONY: FORCE
 
+# functional ECO on the released top
+# Release 1.0's sources stay as they are. The ECO's patches are applied to a
+# copy of rtl/, tb/ and model/, from which its netlist and bench are built.
+ECO := pool_short_events
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/macros/*.sv tb/unit/*.sv model/*.py))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+$(ECO_SOURCE)/applied: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
 include tools/tools.mk
 include model/model.mk
 
@@ -72,6 +94,12 @@ doc/images/yuma_plu_layers.png: $(TOP_PICTURE_INPUTS)
 doc/images/yuma_plu_small.png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
 	$(call top_picture,top,$(SMALL_PICTURE_WIDTH),picture_small)
+
+$(ECO_FINAL)/yuma_plu.gds: $(call content,scripts/def2gds.py) $(ECO_FINAL)/yuma_plu.def $(SLICE_FINAL)/plu_slice.gds
+	$(MERGE_GDS) -rd design=$(ECO_FINAL)/yuma_plu.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef" \
+		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
+		> $(ECO_FINAL)/logs/gds.log 2>&1 || (tail $(ECO_FINAL)/logs/gds.log; exit 1)
 
 .PHONY: pictures
 pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_layers.png \
@@ -193,6 +221,10 @@ signoff:
 .PHONY: model-test
 model-test:
 	$(PYTHON) -m unittest discover -s model
+
+.PHONY: eco-model-test
+eco-model-test: $(ECO_SOURCE)/applied
+	$(PYTHON) -m unittest discover -s $(ECO_SOURCE)/model
 
 # continuous integration: the test command that every landing must pass
 # The function checks of both levels and the slice's layout run side by side,

@@ -11,8 +11,10 @@ contains the shared port logic and eight instances of the lock slice
 slave on AXI4-Lite sets the region origin and reads status.
 
 This document specifies what is seen at the ports and registers of both levels.
-Widths, op codes and packed structures are defined in the shared package
-``plu_pkg``, and the bit positions given here are those of that package.
+It holds for releases 1.0 and 1.1, which differ only in one control register
+(`Release 1.1`_). Widths, op codes and packed structures are defined in the
+shared package ``plu_pkg``, and the bit positions given here are those of that
+package.
 
 
 Top-level ports
@@ -579,7 +581,8 @@ another owner, of 1 when the pixel's list holds waiters and 2 when it does not.
 The bank then:
 
 * pulses its bit of ``evt_pool_short``, which sets that bank's bit of
-  ``POOL_SHORT_BANKS`` and ``STATUS.POOL_SHORT``,
+  ``POOL_SHORT_BANKS`` and ``STATUS.POOL_SHORT`` and, in release 1.1, counts in
+  ``POOL_SHORT_EVENTS``,
 * keeps the acquire as its oldest entry and performs no other acquire,
 * performs its oldest release that no older queued request of the same port to
   the same quad precedes, so the per-port, per-quad order holds,
@@ -772,7 +775,8 @@ answered with OKAY. Unlisted bits read as 0.
      - constant
 
 The three counters saturate at 0xFFFFFFFF and count every event, several in
-one cycle included.
+one cycle included. Release 1.1 adds a fourth counter at 0x01C
+(`Release 1.1`_).
 
 
 Scan and test
@@ -793,3 +797,67 @@ With ``test_mode`` high, each synchronizer passes its reset pin straight to the
 two ordinary flops behind it, so a reset takes effect 2 cycles after its pin
 falls and ends 2 cycles after it rises. With ``scan_en`` or ``test_mode`` high, every
 clock gate passes every ``clk`` edge, the ``axi_clk`` gate included.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the counter ``POOL_SHORT_EVENTS`` to the control registers.
+``STATUS.POOL_SHORT`` and ``POOL_SHORT_BANKS`` show that a bank ran short of
+waiter entries, and the new register shows how often. Nothing else in the
+register map, the ports or the protocols changes, and the rest of this
+document holds for both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 12 45 12
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x01C
+     - ``POOL_SHORT_EVENTS``
+     - RW, any write clears
+     - [31:0] refused acquire attempts of all 16 banks
+     - 0
+
+One event is one pulse of a bank's ``evt_pool_short``. A bank pulses for one
+cycle when it starts its oldest acquire and finds fewer free waiter entries
+than the acquire needs (`Waiter pool short`_). Because the bank tries the held
+acquire again after each release that it completes, a shortage that lasts over
+several releases is counted once for every refused attempt. The register
+counts every event, several in one cycle included, and saturates at
+0xFFFFFFFF.
+
+A read returns the count. Any write clears it, whatever its data and strobes.
+Clearing ``STATUS.POOL_SHORT`` leaves the count unchanged, and clearing the
+count leaves ``STATUS`` and ``POOL_SHORT_BANKS`` unchanged. The register is
+reset by ``rst_n`` alone, and ``axi_rst_n`` alone leaves it unchanged.
+
+The top registers the pulses at the end of the slice wires and then registers
+their sum, so the pulses that the slices drive in the cycle closed by ``clk``
+edge e are added to the count at edge e+2. A clearing write takes effect at the
+``clk`` edge t at which the slave raises ``s_axi_bvalid`` for it. As for the
+other three counters, the clear wins over the increment that reaches the count
+at the same edge, and that increment is lost. A clear at edge t therefore
+treats the pulses of the cycle closed by edge e as follows:
+
+================== ==========================================
+Cycle closed by    Pulses
+================== ==========================================
+e <= t-3           Counted before the clear, then cleared
+e = t-2            Lost
+e >= t-1           Counted after the clear
+================== ==========================================
+
+In release 1.0 the offset 0x01C is outside the map. In release 1.1 the map
+ends at 0x01C, and every offset from 0x020 up is outside it.
+
+========= ============================ =================================
+Access    Release 1.0                  Release 1.1
+========= ============================ =================================
+Read      SLVERR, data 0               OKAY, the count
+Write     SLVERR, ignored              OKAY, clears the count
+========= ============================ =================================
