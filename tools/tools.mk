@@ -5,3 +5,4 @@ include tools/sim.mk
 include tools/timing.mk
 include tools/unit_views.mk
 include tools/handoff.mk
+include tools/eco.mk
