@@ -166,3 +166,118 @@ The review also recomputed the plan's budgets and found no fault in the slice
 area, the top outline, the pin counts, the link wires, the update loop or the
 latencies. The clock insertion and the top's share of the IR drop were found
 tight, and both are checked at their first layout stage.
+
+
+Release 1.1
+-----------
+
+The plan for release 1.1, the pool-short event count added by a functional
+ECO, was reviewed in the same way against the requirements and the released
+design's description, hunting failures in operation, at limits and mode
+changes, and against the budgets and the ECO's flow. The plan was fixed
+before the patches and the ECO script were written. The runs named below are
+those of release 1.1's testbench, which the patch makes from release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO routed and then repaired timing and refilled. A hold buffer
+       from the last repair finds no free site and its split net is written
+       unrouted, so the SPEF lacks it and LVS sees an open. Diodes added
+       after routing are left unrouted in the same way.
+     - serious
+     - Fixed order: fill out, cells in, place, clock, scan, repair in both
+       modes, legalize, incremental route, antennas, refill, and another
+       incremental route after any later repair.
+     - the ECO's steps (plan, Release 1.1 by functional ECO), and the ECO
+       configuration's routing, lvs, parasitics and frozen checks
+   * - E2
+     - The 37 new flops had no clock step. Tied to the netlist's ``clk`` they
+       sit at the tree's root with almost no insertion, far outside the skew
+       limit and short of hold on the ``axi_clk`` read path. Hung on a loaded
+       leaf, they slow release 1.0's flops outside the repair's reach.
+     - serious
+     - New flops go on ``clk`` leaves near ``u_axi`` that stay within the
+       tree's cluster size, or on one new leaf buffer. Insertion and skew are
+       reported for them and for every flop on the leaves they share.
+     - the ECO's clock report against 595 ps and 100 ps, and flat timing of
+       the ECO's top at both corners
+   * - E3
+     - The frozen table excepted only the new flops, but fill is removed and
+       replaced, dead gates are removed, and rebuilding the changed read
+       registers as new instances moves them and cuts a scan chain.
+     - serious
+     - Existing registers keep their instances and only their input cones
+       change. The removed gates and the new leaf buffer are listed as
+       exceptions with their reasons, and the fill is put back under its own
+       names where no new cell stands.
+     - the ECO configuration's frozen check, and the scan shift simulation
+       through all 36 chains of the ECO's netlist
+   * - E4
+     - The RTL change listed only the read decode. A clearing write to 0x01C
+       would still get SLVERR and never clear, and a read might return data
+       with SLVERR.
+     - serious
+     - Write decode with the clear, and OKAY on both responses for 0x01C. The
+       response registers are among the changed registers.
+     - ``test=errors`` (write then read of 0x01C, OKAY, cleared, counting
+       again); release 1.0's ``test=errors`` keeps 0x01C as its unmapped
+       offset with SLVERR on both
+   * - e1
+     - The new flops in a top chain near ``axi_clk`` flops make shift hops
+       with adverse skew, which only a repair in the shift mode fixes.
+     - minor
+     - Repair in both modes.
+     - the ECO configuration's shift-mode slack, and flat timing of the ECO's
+       top in both modes
+   * - e2
+     - The pulses are registered twice before they count, so a clear drops
+       the events of two cycles before it at the bank. The plan did not say
+       so.
+     - minor
+     - The specification states which bank cycles a clear drops.
+     - ``test=errors`` (a sweep of clears during pool-short traffic). The
+       bench sees the table's shape but not its absolute cycle, since no port
+       shows when a bank pulses.
+   * - e3
+     - A pulse is a refused attempt, not a shortage. One shortage over
+       several releases counts several times.
+     - minor
+     - The count is defined as refused attempts.
+     - ``test=errors`` (one shortage refused after three releases and
+       performed after the fourth counts 4 + 1), ``test=main_reset``
+   * - e4
+     - The hand-off's Liberty and flat netlist would stay release 1.0's.
+     - minor
+     - Release 1.1's hand-off views are written from the ECO's database.
+     - ``make handoff`` on release 1.1, with its read-back checks
+   * - e5
+     - The frozen start is a rebuild of release 1.0, and nothing checked that
+       it equals the signed-off database.
+     - minor
+     - The ECO first checks the start's DEF and netlist against the digests
+       of release 1.0's run.
+     - the ECO's first step (``make eco-pool_short_events``)
+   * - e6
+     - Software can't preset a count, since any write clears it, and 2^32
+       events take at least 2^28 cycles, so no run reaches saturation. The
+       same holds for release 1.0's three counters.
+     - minor
+     - A bench of its own loads each count register near 0xFFFFFFFF in the
+       RTL run and checks that it stops there, for all four counters.
+     - ``make bench-saturation`` (release 1.0) and ``make
+       eco-bench-saturation`` (release 1.1), each seen to fail on a
+       counter that wraps (the sign-off faults check). The gate-level and
+       mutants runs don't reach saturation.
+
+The review recomputed the ECO's budgets and found no fault: 37 flops, two
+logic stages of about 0.5 ns against about 1.15 ns, hold of three or more
+stages, about 50 um2 of new cells against the room at the port block's south
+end, 36 chains, and negligible added power.

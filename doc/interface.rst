@@ -586,7 +586,8 @@ The bank then:
 * keeps the acquire as its oldest entry and performs no other acquire,
 * performs its oldest release that no older queued request of the same port to
   the same quad precedes, so the per-port, per-quad order holds,
-* tries the acquire again after each release it completes.
+* tries the acquire again after each release it completes, a release of
+  pixels that the releasing fragment does not own included.
 
 The held acquire keeps the queue entry, and with it the credit, that it took
 when it entered the queue.

@@ -529,3 +529,132 @@ Level           Die and core              Basis                          Check
 
 The die and the core are the same at both levels; the slice has no ring, and
 the top's grid sits on its rows.
+
+
+Release 1.1 by functional ECO
+-----------------------------
+
+Release 1.1 adds ``POOL_SHORT_EVENTS`` to ``plu_axi`` (Yuma-PLU interface,
+section Release 1.1). Release 1.0 stays frozen, so its RTL, testbench and
+layout scripts are kept and ``make`` still rebuilds its databases. The change
+reaches the layout as a functional ECO on release 1.0's routed top. The RTL,
+testbench and model changes are patches in ``eco/pool_short_events/``, which
+make applies to a copy under ``build/``. The slices keep release 1.0's
+netlist, abstract and GDS.
+
+Size of the patch
+~~~~~~~~~~~~~~~~~
+
+The patched top is synthesized with release 1.0's synthesis settings. The
+mapper builds much of the unchanged logic anew, so the patch is found by
+function, not by structure. A register is new when release 1.0's netlist
+lacks it, and changed when its data input computes another function of the
+same register outputs, block pins and ports over 16,384 random patterns.
+Registers keep their names in both netlists, so the leaves pair by name.
+
+======================================== ============
+Item                                     Count
+======================================== ============
+new flops (5-bit sum, 32-bit count)      37
+changed registers (read data, read and   34
+write response)
+gates copied from the patched netlist    398
+gates of the old cones, synthesized      139
+======================================== ============
+
+The patch (435 cells) is copied into the database, and every existing
+register keeps its instance, so the chains and the clock tree keep their
+sinks. A change that the random patterns missed would show in the
+equivalence check against the patched netlist.
+
+Order of the steps
+~~~~~~~~~~~~~~~~~~
+
+Each step is a session of its own and saves its database, so a rerun starts
+from the step whose script or input changed.
+
+==== ================ ===================================================
+Step Database         Work
+==== ================ ===================================================
+0                     start checked against run r11's DEF and netlist
+1    ``eco_1_cells``  fill out of the box, new flops and cones in,
+                      changed registers rewired, dead gates out, first
+                      places
+2    ``eco_2_place``  new cells legalized, every old cell locked
+3    ``eco_3_clock``  new flops on ``clk`` leaves, one new leaf buffer
+4    ``eco_4_scan``   new flops stitched into the nearest top chain,
+                      with a scan enable buffer of their own
+5    ``eco_5_func``   repair in ``func``, legalized
+6    ``eco_6_shift``  repair in ``shift``, legalized
+7    ``eco_7_route``  changed nets routed, antennas, refill, checks
+8    final            DEF, netlist, SPEF, SDC, merged GDS
+==== ================ ===================================================
+
+Repair runs before routing, so every cell it adds is placed and routed with
+the rest, and nothing is added after the last route. Antenna repair, if the
+router leaves any violation, is followed by another route before the fill.
+
+Placement
+~~~~~~~~~
+
+The new cells stand beside the cells they connect to. The box that holds every
+old cell that the patch reads or rewires, widened by 2 um, is x 3.40 to
+28.89 um and y 0 to 35.75 um, the south end of the port block beside the AXI
+slave. Its fill (623 um2) is taken out, and the 435 new cells (49 um2) start
+at the mean place of their neighbours and are legalized into it, with every
+old cell locked. A cell that repair adds outside the box is drawn to the box
+first, since the rest of the die is full. After routing, each fill cell of the
+box that is not under a new cell is put back under its own name and place,
+and new fill closes the remaining gaps.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The new flops run on ``clk``. A flop joins a leaf buffer of ``clk`` within
+15 um that drives fewer than 20 sinks, the cluster size of the top's tree, so
+no old leaf grows past the size that the tree was balanced for. Twenty flops
+find room on nine leaves of the port block's tree. The other 17 share one new
+leaf buffer, a copy of the nearest leaf buffer (``BUFx8``) fed from that
+buffer's input net, so it sits at the same depth of the tree. The insertion
+and skew of the new flops and of every flop on the leaves that they share are
+reported against 595 ps and 100 ps.
+
+The new flops go into the top chain after the old ``clk`` flop nearest to
+them, in nearest-neighbour order, and hand on to the flop that followed it.
+Their scan enable comes from a new buffer beside them, fed from the input of
+the buffer that drives that flop's scan enable, so no old net gains 37 loads.
+
+Repair
+~~~~~~
+
+Timing is repaired in the functional mode, with the scan paths timed as in
+the top's own flow, and then in the shift mode, with the margins of the top's
+placement (setup 10 ps, hold 10 ps). Every old cell, and every net that the
+edits did not touch, is marked don't-touch during repair, so only the new
+cells and the changed nets are sized or buffered. The step fails if any old
+cell changed its master.
+
+What the frozen check may see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares the final top with release 1.0's
+routed top and keeps its ports, pins, pin order, outline, clock tree and
+placement. Its exceptions are the new flops, which join the clock tree as
+sinks, the new leaf buffer, and the 223 cells of the old cones (139
+synthesized gates and the buffers that layout had added on them), which the
+dead-gate sweep removes. The fill under the new cells is replaced.
+
+The ECO's own targets are bounds on the frozen check's figures, derived from
+the patch. Release 1.0's top has 1.81 cells in the layout for each cell of
+its synthesized netlist (29,111 against 16,041), so twice the synthesized
+count leaves room for the repair.
+
+================= ================================= ===========
+Figure            Basis                             Bound
+================= ================================= ===========
+cells added       2 x 435 copied cells              870
+cells removed     2 x 139 gates of the old cones    278
+cells resized     old cells are not repaired        0
+cells moved       old cells are locked              0
+nets rerouted     2 x the cells added               1,740
+================= ================================= ===========
