@@ -6,3 +6,4 @@ include tools/timing.mk
 include tools/unit_views.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/bench.mk
