@@ -110,14 +110,15 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 SLICE_CHECK_DEF ?= $(SLICE_PLACE)/4_place.def
 check_inputs_plu_slice = $(SLICE_CHECK_DEF) --floorplan $(SLICE_PLACE)/2_floorplan.def \
 	--settings flow/plu_slice/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
-check_inputs_yuma_plu = $(TOP_PLACE)/4_place.def --settings flow/yuma_plu/settings.tcl \
+TOP_CHECK_DEF ?= $(TOP_PLACE)/4_place.def
+check_inputs_yuma_plu = $(TOP_CHECK_DEF) --settings flow/yuma_plu/settings.tcl \
 	--lef $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.case))
 CHECK_LEVELS ?= $(LEVELS)
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(if $(filter plu_slice,$(CHECK_LEVELS)),$(SLICE_PLACE)/2_floorplan.def $(SLICE_CHECK_DEF)) \
-		$(if $(filter yuma_plu,$(CHECK_LEVELS)),$(TOP_PLACE)/4_place.def)
+		$(if $(filter yuma_plu,$(CHECK_LEVELS)),$(TOP_CHECK_DEF))
 	$(foreach level,$(CHECK_LEVELS),$(CHECK_FLOORPLAN) $(level) $(check_inputs_$(level)) &&) true
 
 # passes only if the check finds a fault in every bad case of the levels checked
@@ -192,30 +193,49 @@ early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
 	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/yuma_plu
 
 # whole sign-off from a clean checkout
-# Every level is rebuilt to GDS, the command runs on each, then the project's own
-# checks run on the routed views. Each step runs even when an earlier one fails,
-# and the target fails at the end if any did.
+# Every level is rebuilt to GDS, release 1.0's top and the ECO's top on it, the
+# command runs on each, then the project's own checks run on the routed views of
+# both tops. Each step runs even when an earlier one fails, and the target fails
+# at the end if any did.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-bad check-targets check-targets-bad \
 	reset-x reset-x-bad flat-timing flat-clocks bus-plan
-.PHONY: signoff signoff-plu_slice signoff-yuma_plu
+ECO_SIGNOFF := yuma_plu_$(ECO)
+
+# the ECO's top, on release 1.0's slices
+ECO_CHECK_INPUTS = CHECK_LEVELS=yuma_plu TOP_CHECK_DEF=$(ECO_VIEWS)/yuma_plu.def \
+	TARGET_TOP_DEF=$(ECO_VIEWS)/yuma_plu.def TARGET_TOP_REPORT=$(SIGNOFF_OUT)/$(ECO_SIGNOFF)/report.json
+SIGNOFF_ECO_SCRIPTS := scan-eco scan-eco-bad reset-x-eco reset-x-eco-bad \
+	"check-floorplan-bad $(ECO_CHECK_INPUTS)" "check-targets $(ECO_CHECK_INPUTS)" \
+	"check-targets-bad $(ECO_CHECK_INPUTS)" "flat-timing FLAT_VIEWS=eco" "flat-clocks FLAT_VIEWS=eco" \
+	"bus-plan FLAT_VIEWS=eco" "eco-clocks FLAT_VIEWS=eco" "eco-clocks-bad FLAT_VIEWS=eco"
+
+.PHONY: signoff signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF)
 signoff-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
 	$(SIGNOFF) run signoff/plu_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/plu_slice
 
 signoff-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds abstract-plu_slice
 	$(SIGNOFF) run signoff/yuma_plu.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/yuma_plu
 
+# The configuration reads the ECO's views from their own folder, whatever
+# ECO_VIEWS names.
+signoff-$(ECO_SIGNOFF): eco-$(ECO) eco-source eco-synth abstract-plu_slice
+	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(ECO_SIGNOFF)
+
+# A failed step is listed with its variables, since the ECO's checks share
+# their targets with release 1.0's.
 signoff:
 	@failed=""; \
-	for step in final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
+	for step in final-plu_slice abstract-plu_slice final-yuma_plu eco-$(ECO) \
+		signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF) \
 		"scan SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
 		"scan-bad SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
-		$(SIGNOFF_SCRIPTS); do \
+		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS); do \
 		echo "== $$step"; \
-		$(MAKE) $$step || failed="$$failed $${step%% *}"; \
+		$(MAKE) $$step || failed="$$failed\n  $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi; \
 	echo "every sign-off step passed"
 
 .PHONY: model-test
@@ -227,12 +247,20 @@ eco-model-test: $(ECO_SOURCE)/applied
 	$(PYTHON) -m unittest discover -s $(ECO_SOURCE)/model
 
 # continuous integration: the test command that every landing must pass
-# The function checks of both levels and the slice's layout run side by side,
-# four cores each. The slice goes on to detailed placement, so that the
-# placed-design check sees legal cell positions.
-.PHONY: ci ci-layout
-ci: lock model-test
-	$(MAKE) -j 3 function-plu_slice function-yuma_plu ci-layout
+# The function checks of both levels and of the ECO, and the slice's layout,
+# run side by side, four cores each. The slice goes on to detailed placement,
+# so that the placed-design check sees legal cell positions.
+.PHONY: ci ci-layout ci-eco function-eco
+ci: lock model-test eco-model-test
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout
+
+function-eco: $(ECO_SOURCE)/applied
+	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
+		--out $(BUILD)/signoff-function/$(ECO_SIGNOFF)
+
+ci-eco:
+	$(MAKE) function-eco
+	$(MAKE) eco-bench-saturation bench-saturation
 
 ci-layout:
 	$(MAKE) place-plu_slice
