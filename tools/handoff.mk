@@ -1,6 +1,7 @@
 # hand-off folder: every view that chip integration takes, with its manifest
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# The release's views and folders are chosen in timing.mk, and the slices'
+# views are release 1.0's in both releases.
+HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -no_init -exit
@@ -8,7 +9,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_SCRIPT = $(HANDOFF_PYTHON) scripts/handoff_manifest.py
 # HANDOFF_UNIT_VIEWS=no leaves out the unit's LEF and Liberty and their checks, for trials only
 HANDOFF_UNIT_VIEWS ?= yes
-UNIT_DIR ?= $(BUILD)/yuma_plu/unit
+HANDOFF_BUILDS ?= final-plu_slice abstract-plu_slice $(RELEASE_TOP_TARGET)
 
 # constraints by mode and corner
 # A written SDC names the corner's library in its driving cells, so each corner
@@ -21,10 +22,11 @@ HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 sdc_inputs_plu_slice = flow/common/write_sdc.tcl flow/common/open.tcl
 sdc_inputs_yuma_plu = flow/yuma_plu/write_sdc.tcl scripts/flat_open.tcl
 sdc_views_plu_slice = $(SLICE_FINAL)/plu_slice.def
-sdc_views_yuma_plu = $(SLICE_FINAL)/plu_slice.def $(TOP_FINAL)/yuma_plu.def
+sdc_views_yuma_plu = $(SLICE_FINAL)/plu_slice.def $(RELEASE_TOP_FINAL)/yuma_plu.def
 sdc_env_plu_slice = $(SLICE_ENV) SPEF=$(SLICE_FINAL)/plu_slice.spef
-sdc_env_yuma_plu = FLAT_CLOCKS=propagated SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v \
-	SLICE_SPEF=$(SLICE_FINAL)/plu_slice.spef TOP_SPEF=$(TOP_FINAL)/yuma_plu.spef
+sdc_env_yuma_plu = FLAT_CLOCKS=propagated SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v \
+	TOP_NETLIST=$(RELEASE_TOP_FINAL)/yuma_plu.v SLICE_SPEF=$(SLICE_FINAL)/plu_slice.spef \
+	TOP_SPEF=$(RELEASE_TOP_FINAL)/yuma_plu.spef
 
 define handoff_sdc
 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $$(call content,$$(sdc_inputs_$(1)) constraints/$(1)_$(2).sdc \
@@ -37,7 +39,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # flat netlist
-$(HANDOFF_WORK)/yuma_plu.v: $(TOP_FINAL)/yuma_plu.v $(SLICE_FINAL)/plu_slice.v
+$(HANDOFF_WORK)/yuma_plu.v: $(RELEASE_TOP_FINAL)/yuma_plu.v $(SLICE_FINAL)/plu_slice.v
 	mkdir -p $(@D)
 	cat $^ > $@
 
@@ -45,15 +47,29 @@ $(HANDOFF_WORK)/yuma_plu.v: $(TOP_FINAL)/yuma_plu.v $(SLICE_FINAL)/plu_slice.v
 # The slice's module is proved once, and the top's with plu_slice as a box at
 # its pins, so the two jobs cover all eight instances at the size of one level
 # each. Scan is held off as in equiv-plu_slice, and scan_out leaves both sides.
-HANDOFF_EQUIV_DIR = $(shell readlink -f $(BUILD))/handoff_work/equiv
+# Release 1.1 is proved against the patched RTL. Its top holds release 1.0's
+# gates and the new cones of the patched synthesis, so both syntheses give
+# hints.
+HANDOFF_EQUIV_DIR = $(shell readlink -f $(BUILD))/$(HANDOFF_NAME)_work/equiv
+ifeq ($(RELEASE),1.0)
 handoff_equiv_rtl_plu_slice = $(SLICE_RTL_FILES)
 handoff_equiv_rtl_yuma_plu = $(RTL_FILES)
+handoff_equiv_hints_yuma_plu = $(BUILD)/yuma_plu/synth
+HANDOFF_EQUIV_INPUTS := $(BUILD)/yuma_plu/synth/yuma_plu.v
+else
+handoff_equiv_rtl_plu_slice = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))
+handoff_equiv_rtl_yuma_plu = $(ECO_RTL_FILES)
+handoff_equiv_hints_yuma_plu = $(ECO_DIR)/synth $(BUILD)/yuma_plu/synth
+HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(ECO_DIR)/synth/yuma_plu.v
+endif
+handoff_equiv_hints_plu_slice = $(BUILD)/plu_slice/synth
 handoff_equiv_box_yuma_plu = --blackbox plu_slice
+handoff_hint_name = in/stages_$(notdir $(patsubst %/synth,%,$(1)))
 HANDOFF_EQUIV_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 HANDOFF_EQUIV_THREADS ?= 4
 HANDOFF_EQUIV_WALL ?= 3600
 
-$(HANDOFF_WORK)/equiv/%.pass: $(HANDOFF_WORK)/yuma_plu.v $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+$(HANDOFF_WORK)/equiv/%.pass: $(HANDOFF_WORK)/yuma_plu.v $(BUILD)/plu_slice/synth/plu_slice.v $(HANDOFF_EQUIV_INPUTS)
 	rm -rf $(HANDOFF_EQUIV_DIR)/$* $@
 	mkdir -p $(HANDOFF_EQUIV_DIR)/$*/in
 	$(GATESYN) ref --top $* $(handoff_equiv_box_$*) $(foreach lib,$(HANDOFF_EQUIV_LIBS),--lib $(lib)) \
@@ -63,7 +79,7 @@ $(HANDOFF_WORK)/equiv/%.pass: $(HANDOFF_WORK)/yuma_plu.v $(foreach level,$(LEVEL
 		| perl -0pe 's/(module $*\s*\([^;]*?),\s*scan_out\s*\)/$$1)/; s/(module $*\s*\([^;]*?)\bscan_out\s*,/$$1/;' \
 		-e 's/\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' > $(HANDOFF_EQUIV_DIR)/$*/in/netlist.v
 	test $$(grep -c '^module ' $(HANDOFF_EQUIV_DIR)/$*/in/netlist.v) -eq 1
-	cp -r $(BUILD)/$*/synth/stages $(HANDOFF_EQUIV_DIR)/$*/in/stages
+	$(foreach hints,$(handoff_equiv_hints_$*),cp -r $(hints)/stages $(HANDOFF_EQUIV_DIR)/$*/$(call handoff_hint_name,$(hints)) &&) true
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -77,7 +93,7 @@ $(HANDOFF_WORK)/equiv/%.pass: $(HANDOFF_WORK)/yuma_plu.v $(foreach level,$(LEVEL
 		"clock: [clk]" \
 		"constants: {scan_en: 0, test_mode: 0}" \
 		"ignored_cells: [TAPCELL*, FILLER*, DECAP*]" \
-		"hints: ['in/stages']" \
+		"hints: [$(subst $() $(),$(equiv_comma) ,$(foreach hints,$(handoff_equiv_hints_$*),'$(call handoff_hint_name,$(hints))'))]" \
 		"threads: $(HANDOFF_EQUIV_THREADS)" \
 		"budget_wall_s: $(HANDOFF_EQUIV_WALL)" \
 		"report_json: report.json" \
@@ -93,13 +109,13 @@ handoff-equiv: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/equiv/$(level).pass)
 # folder content: name, level, the target that built it, source
 handoff_view = --view $(1) $(2) $(3) $(4)
 HANDOFF_VIEWS = \
-	$(call handoff_view,yuma_plu.gds,yuma_plu,final-yuma_plu,$(TOP_FINAL)/yuma_plu.gds) \
+	$(call handoff_view,yuma_plu.gds,yuma_plu,$(RELEASE_TOP_TARGET),$(RELEASE_TOP_FINAL)/yuma_plu.gds) \
 	$(if $(filter yes,$(HANDOFF_UNIT_VIEWS)),\
 		$(call handoff_view,yuma_plu.lef,yuma_plu,unit-views,$(UNIT_DIR)/yuma_plu.lef) \
 		$(foreach corner,$(ABSTRACT_CORNERS),\
 			$(call handoff_view,yuma_plu_$(corner).lib,yuma_plu,unit-views,$(UNIT_DIR)/yuma_plu_$(corner).lib))) \
 	$(call handoff_view,yuma_plu.v,yuma_plu+plu_slice,handoff,$(HANDOFF_WORK)/yuma_plu.v) \
-	$(call handoff_view,yuma_plu.spef,yuma_plu,final-yuma_plu,$(TOP_FINAL)/yuma_plu.spef) \
+	$(call handoff_view,yuma_plu.spef,yuma_plu,$(RELEASE_TOP_TARGET),$(RELEASE_TOP_FINAL)/yuma_plu.spef) \
 	$(call handoff_view,plu_slice.spef,plu_slice,final-plu_slice,$(SLICE_FINAL)/plu_slice.spef) \
 	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(call handoff_view,$(level)_$(mode)_$(corner).sdc,$(level),handoff,$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc)))) \
@@ -108,7 +124,7 @@ HANDOFF_VIEWS = \
 		$(call handoff_view,plu_slice_$(corner).lib,plu_slice,abstract-plu_slice,$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)) \
 	$(call handoff_view,budgets.rst,plu_slice,doc,doc/budgets.rst) \
 	$(call handoff_view,bus_plan.rst,yuma_plu,doc,doc/bus_plan.rst) \
-	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(BUILD)/flat/final/bus_plan.txt)
+	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(RELEASE_FLAT_DIR)/bus_plan.txt)
 
 HANDOFF_SOURCES = $(HANDOFF_SDCS) \
 	$(HANDOFF_WORK)/yuma_plu.v $(foreach level,$(LEVELS),$(HANDOFF_WORK)/equiv/$(level).pass)
@@ -116,25 +132,26 @@ HANDOFF_SOURCES = $(HANDOFF_SDCS) \
 # The build's own flat timing comes first: its bus plan tables go into the
 # folder, and its figures are what the folder's must repeat.
 .PHONY: handoff-folder handoff-check handoff-timing handoff-bad handoff
-handoff-folder: final-plu_slice abstract-plu_slice final-yuma_plu $(if $(filter yes,$(HANDOFF_UNIT_VIEWS)),unit-views)
+handoff-folder: $(HANDOFF_BUILDS) $(if $(filter yes,$(HANDOFF_UNIT_VIEWS)),unit-views)
 	$(MAKE) $(HANDOFF_SOURCES)
-	$(MAKE) flat-timing bus-plan FLAT_VIEWS=final
+	$(MAKE) flat-timing bus-plan FLAT_VIEWS=$(RELEASE_VIEWS) FLAT_DIR=$(RELEASE_FLAT_DIR)
 	$(HANDOFF_SCRIPT) collect --out $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 handoff-check:
 	$(HANDOFF_SCRIPT) check --dir $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 # flat timing on the folder's files, then the same table as from the build's views
+HANDOFF_FLAT_DIR = $(BUILD)/flat/$(HANDOFF_NAME)
 handoff-timing:
-	$(MAKE) flat-timing FLAT_VIEWS=handoff HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) flat-timing FLAT_VIEWS=handoff HANDOFF_DIR=$(HANDOFF_DIR) FLAT_DIR=$(HANDOFF_FLAT_DIR)
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
-		build=$(BUILD)/flat/final/$$run/summary.txt; folder=$(BUILD)/flat/handoff/$$run/summary.txt; \
+		build=$(RELEASE_FLAT_DIR)/$$run/summary.txt; folder=$(HANDOFF_FLAT_DIR)/$$run/summary.txt; \
 		if [ ! -s $$build ] || [ ! -s $$folder ]; then echo "$$run: no figures to compare"; failed=1; \
 		elif ! cmp -s $$build $$folder; then \
 			echo "$$run differs from the build's views:"; cat $$build $$folder; failed=1; fi; \
 	done; \
-	[ $$failed -eq 0 ] && echo "flat timing of the hand-off folder repeats the build's figures"; \
+	[ $$failed -eq 0 ] && echo "flat timing of the release $(RELEASE) folder repeats the build's figures"; \
 	exit $$failed
 
 # Each case edits a copy of the folder, and passes only if every read-back

@@ -1,7 +1,12 @@
-# simulator: scan shift through the netlists' chains, and the top's RTL from an unknown state
+# simulator: scan shift through the netlists' chains, and the top from an unknown state
 POPPY ?= poppy
 SIM_THREADS ?= 4
 SIMULATE = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# routed views of the functional ECO that its own checks read
+# Pointing ECO_VIEWS at other views moves the checks and leaves the ECO's own
+# rules, which write ECO_FINAL, as they are.
+ECO_VIEWS ?= $(ECO_DIR)/final
 
 # scan shift
 # Specify blocks stay off, since the kit's cell models hold only zero delays and
@@ -44,6 +49,17 @@ scan-bad: $(SCAN_SLICE_NETLIST) $(if $(filter yuma_plu,$(SCAN_LEVELS)),$(SCAN_TO
 		fi; \
 	done; \
 	exit $$failed
+
+# scan shift of the ECO's routed top, with release 1.0's slices
+ECO_SCAN = SCAN_LEVELS=yuma_plu SCAN_TOP_NETLIST=$(ECO_VIEWS)/yuma_plu.v \
+	SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_DIR=$(BUILD)/scan-eco
+
+.PHONY: scan-eco scan-eco-bad
+scan-eco:
+	$(MAKE) scan-yuma_plu $(ECO_SCAN)
+
+scan-eco-bad:
+	$(MAKE) scan-bad $(ECO_SCAN)
 
 # four-state run of the top after reset
 RESET_X_DIR = $(abspath $(BUILD))/reset_x
@@ -91,4 +107,44 @@ bench-aim-bad:
 			echo "accepted +aim_fault=$$fault (exit $$status)"; grep -m3 '^MISS' $$log; tail -3 $$log; failed=1; \
 		fi; \
 	done; \
+	exit $$failed
+
+# four-state run of the ECO's routed netlist after reset
+# The RTL run's bench reads the slices' pins through a shell around the routed
+# top, with the kit's cell models and scan_en and test_mode held low. The AXI
+# clock gate's toggle has no reset, so in four states it stays unknown until
+# axi_phase loads it, and the first certain AXI edge closes cycle 5, one cycle
+# after the RTL run's, where an edge of an unknown clock counts. Outputs are
+# therefore judged from cycle 6.
+RESET_X_ECO_DIR = $(abspath $(BUILD))/reset_x-eco
+RESET_X_ECO_NETLIST ?= $(ECO_VIEWS)/yuma_plu.v
+RESET_X_ECO_LINK ?= $(SLICE_FINAL)/plu_slice.v
+RESET_X_ECO_PREPARE = $(PYTHON) scripts/reset_x_netlist.py $(RESET_X_ECO_NETLIST) --link $(RESET_X_ECO_LINK) \
+	--package $(ECO_SOURCE)/rtl/plu_pkg.sv --rtl-top $(ECO_SOURCE)/rtl/yuma_plu.sv \
+	--bench $(ECO_SOURCE)/tb/reset_x_tb.sv --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+	--models $(wildcard tb/macros/fakeram*.sv)
+RESET_X_ECO_RUN = $(SIMULATE) -nospecify --timescale 1ns/1ps -f files.f --top reset_x_tb +judge_from=6
+RESET_X_CASES := $(sort $(wildcard tests/cases/reset_x/*.case))
+
+.PHONY: reset-x-eco reset-x-eco-bad
+reset-x-eco: $(RESET_X_ECO_NETLIST) $(RESET_X_ECO_LINK) $(ECO_SOURCE)/applied
+	$(RESET_X_ECO_PREPARE) --work $(RESET_X_ECO_DIR)
+	cd $(RESET_X_ECO_DIR) && $(RESET_X_ECO_RUN) > reset_x.log 2>&1 || (tail -25 reset_x.log; exit 1)
+	@grep -E '^(request ports|judged|PASS)' $(RESET_X_ECO_DIR)/reset_x.log
+
+# passes only if the bench fails on every case of a register left unknown
+reset-x-eco-bad: $(RESET_X_ECO_NETLIST) $(RESET_X_ECO_LINK) $(ECO_SOURCE)/applied
+	@failed=0; \
+	for case in $(RESET_X_CASES); do \
+		work=$(RESET_X_ECO_DIR)/cases/$$(basename $$case .case); mkdir -p $$work; \
+		output=$$($(RESET_X_ECO_PREPARE) --work $$work --case $$case 2>&1 && \
+			cd $$work && $(RESET_X_ECO_RUN) 2>&1); status=$$?; \
+		echo "$$output" > $$work.log; \
+		if [ $$status -ne 0 ] && echo "$$output" | grep -q 'FAIL [0-9]* unknown'; then \
+			echo "rejected $$case: $$(echo "$$output" | grep -m1 -o 'FAIL [0-9]* unknown.*')"; \
+		else \
+			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
+		fi; \
+	done; \
+	[ -n "$(RESET_X_CASES)" ] || { echo "no bad cases in tests/cases/reset_x"; failed=1; }; \
 	exit $$failed

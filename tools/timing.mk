@@ -2,9 +2,34 @@
 FLAT_THREADS ?= 4
 FLAT_RUN = $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -no_init -exit
 
+# release whose views the hand-off folder takes
+# Release 1.1 is the ECO's routed top on release 1.0's slices. RELEASE=1.0
+# builds the frozen release's folder beside it.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_TOP_FINAL := $(TOP_FINAL)
+RELEASE_TOP_DB := $(TOP_PLACE)/6_route.odb
+RELEASE_TOP_TARGET := final-yuma_plu
+RELEASE_VIEWS := final
+RELEASE_UNIT_DIR := $(BUILD)/yuma_plu/unit
+HANDOFF_NAME ?= handoff-1.0
+else ifeq ($(RELEASE),1.1)
+RELEASE_TOP_FINAL := $(ECO_VIEWS)
+RELEASE_TOP_DB := $(ECO_VIEWS)/yuma_plu.odb
+RELEASE_TOP_TARGET := eco-$(ECO)
+RELEASE_VIEWS := eco
+RELEASE_UNIT_DIR := $(ECO_DIR)/unit
+HANDOFF_NAME ?= handoff
+else
+$(error RELEASE is $(RELEASE), and only 1.0 and 1.1 are known)
+endif
+RELEASE_FLAT_DIR ?= $(BUILD)/flat/$(RELEASE_VIEWS)
+HANDOFF_DIR ?= $(BUILD)/$(HANDOFF_NAME)
+
 # views: place (wires estimated from placement, ideal clocks), final (the routed views of
-# each level), signoff (the sign-off runs' own extraction under their --out folders) or
-# handoff (the files of the hand-off folder alone)
+# each level), eco (the ECO's routed top on the routed slices), signoff (the sign-off
+# runs' own extraction under their --out folders) or handoff (the files of the hand-off
+# folder alone)
 FLAT_VIEWS ?= final
 FLAT_DIR ?= $(BUILD)/flat/$(FLAT_VIEWS)
 FLAT_MODES := func shift
@@ -35,14 +60,21 @@ else ifeq ($(FLAT_VIEWS),handoff)
 # The hand-off netlist holds both levels in one file, and its SDC names the
 # corner's library, so there is one a mode and corner. The DEFs serve the bus
 # plan alone.
-HANDOFF_DIR ?= $(BUILD)/handoff
 FLAT_SLICE_NETLIST ?= $(HANDOFF_DIR)/yuma_plu.v
 FLAT_TOP_NETLIST ?= $(HANDOFF_DIR)/yuma_plu.v
 FLAT_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
-FLAT_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
+FLAT_TOP_DEF ?= $(RELEASE_TOP_FINAL)/yuma_plu.def
 flat_slice_spef = $(HANDOFF_DIR)/plu_slice.spef
 flat_top_spef = $(HANDOFF_DIR)/yuma_plu.spef
 flat_sdc = $(HANDOFF_DIR)/yuma_plu_$(1)_$(2).sdc
+FLAT_CLOCKS ?= propagated
+else ifeq ($(FLAT_VIEWS),eco)
+FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/plu_slice.v
+FLAT_TOP_NETLIST ?= $(ECO_VIEWS)/yuma_plu.v
+FLAT_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
+FLAT_TOP_DEF ?= $(ECO_VIEWS)/yuma_plu.def
+flat_slice_spef = $(SLICE_FINAL)/plu_slice.spef
+flat_top_spef = $(ECO_VIEWS)/yuma_plu.spef
 FLAT_CLOCKS ?= propagated
 else
 # ASAP7 has one set of extraction rules, so one SPEF a level serves both corners.
@@ -76,13 +108,15 @@ FLAT_INPUTS = scripts/flat_open.tcl $(sort $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETL
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_sdc,$(mode),$(corner)))))
 
 # A session that misses or can't run still lets the others run; the table
-# that follows fails for it.
+# that follows fails for it. $(5) names another run folder and $(6) adds to
+# the environment, for bad cases.
 define flat_session
--mkdir -p $(FLAT_DIR)/$(2)_$(3) && rm -f $(FLAT_DIR)/$(2)_$(3)/$(4) && \
-	$(FLAT_ENV) MODE=$(2) CORNER=$(3) LIBS="$(call flat_libs,$(3))" SDC=$(call flat_sdc,$(2),$(3)) \
-	SLICE_SPEF=$(call flat_slice_spef,$(3)) TOP_SPEF=$(call flat_top_spef,$(3)) REPORT_DIR=$(FLAT_DIR)/$(2)_$(3) \
-	$(FLAT_RUN) -log $(FLAT_DIR)/$(2)_$(3)/$(1).log scripts/$(1).tcl > /dev/null \
-	|| tail -3 $(FLAT_DIR)/$(2)_$(3)/$(1).log
+-mkdir -p $(FLAT_DIR)/$(or $(5),$(2)_$(3)) && rm -f $(FLAT_DIR)/$(or $(5),$(2)_$(3))/$(4) && \
+	$(FLAT_ENV) $(6) MODE=$(2) CORNER=$(3) LIBS="$(call flat_libs,$(3))" SDC=$(call flat_sdc,$(2),$(3)) \
+	SLICE_SPEF=$(call flat_slice_spef,$(3)) TOP_SPEF=$(call flat_top_spef,$(3)) \
+	REPORT_DIR=$(FLAT_DIR)/$(or $(5),$(2)_$(3)) \
+	$(FLAT_RUN) -log $(FLAT_DIR)/$(or $(5),$(2)_$(3))/$(1).log scripts/$(1).tcl > /dev/null \
+	|| tail -3 $(FLAT_DIR)/$(or $(5),$(2)_$(3))/$(1).log
 
 endef
 
@@ -108,6 +142,32 @@ flat-timing: scripts/flat_timing.tcl $(FLAT_INPUTS)
 flat-clocks: scripts/clock_report.tcl $(FLAT_INPUTS)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_report,func,$(corner),clock.txt))
 	$(call flat_table,clock latency (ps),$(foreach corner,$(FLAT_CORNERS),func_$(corner)),clock.txt)
+
+# clock insertion and skew of the ECO's new flops and of every register on the
+# clock leaves that they share
+ECO_NEW_FLOPS ?= $(ECO_VIEWS)/new_flops.txt
+ECO_CLOCK_CASES := $(sort $(wildcard tests/cases/eco_clocks/*.case))
+
+.PHONY: eco-clocks eco-clocks-bad
+eco-clocks: FLAT_ENV += NEW_FLOPS=$(ECO_NEW_FLOPS)
+eco-clocks: scripts/eco_clock_report.tcl $(FLAT_INPUTS) $(ECO_NEW_FLOPS)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,eco_clock_report,func,$(corner),eco_clock.txt))
+	$(call flat_table,clock of the new flops,$(foreach corner,$(FLAT_CORNERS),func_$(corner)),eco_clock.txt)
+
+# Passes only if each case gives a FAIL line at the slow corner. A session that
+# stops without its table does not count.
+eco-clocks-bad: FLAT_ENV += NEW_FLOPS=$(ECO_NEW_FLOPS)
+eco-clocks-bad: scripts/eco_clock_report.tcl $(FLAT_INPUTS) $(ECO_NEW_FLOPS)
+	$(foreach case,$(ECO_CLOCK_CASES),$(call flat_session,eco_clock_report,func,slow,eco_clock.txt,$(basename $(notdir $(case))),CASE=$(case)))
+	@failed=0; \
+	for case in $(ECO_CLOCK_CASES); do \
+		table=$(FLAT_DIR)/$$(basename $$case .case)/eco_clock.txt; \
+		found=$$(grep -m1 'FAIL ' $$table 2>/dev/null); \
+		if [ -n "$$found" ]; then echo "rejected $$case: $$found"; \
+		else echo "accepted $$case"; tail -3 $$table 2>/dev/null; failed=1; fi; \
+	done; \
+	[ -n "$(ECO_CLOCK_CASES)" ] || { echo "no bad cases in tests/cases/eco_clocks"; failed=1; }; \
+	exit $$failed
 
 # bus plan tables from the top's layout and the flat paths
 FLAT_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef

@@ -2,18 +2,25 @@
 # one Liberty view a corner from the routed top, each in a session of its own
 UNIT_THREADS ?= 4
 UNIT_RUN = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -no_init -exit
-UNIT_DIR := $(BUILD)/yuma_plu/unit
+UNIT_DIR ?= $(RELEASE_UNIT_DIR)
 UNIT_SCRIPTS := flow/yuma_plu/unit_views.tcl flow/common/open.tcl $(TOP_SDC) constraints/environment.sdc
 
-$(UNIT_DIR)/yuma_plu.lef: $(call content,$(UNIT_SCRIPTS)) $(TOP_PLACE)/6_route.odb $(SLICE_ABSTRACT)/plu_slice.lef
+# The views script opens its stage by the name 6_route, so the release's
+# routed top is linked under that name in a folder of its own.
+unit_database = mkdir -p $(UNIT_DIR)/database && ln -sfn $(abspath $(RELEASE_TOP_DB)) $(UNIT_DIR)/database/6_route.odb
+UNIT_ENV = $(TOP_ENV) RESULTS_DIR=$(UNIT_DIR)/database
+
+$(UNIT_DIR)/yuma_plu.lef: $(call content,$(UNIT_SCRIPTS)) $(RELEASE_TOP_DB) $(SLICE_ABSTRACT)/plu_slice.lef
 	mkdir -p $(@D)/logs
-	$(TOP_ENV) UNIT_DIR=$(@D) UNIT_VIEW=lef $(UNIT_RUN) -log $(@D)/logs/lef.log flow/yuma_plu/unit_views.tcl
+	$(unit_database)
+	$(UNIT_ENV) UNIT_DIR=$(@D) UNIT_VIEW=lef $(UNIT_RUN) -log $(@D)/logs/lef.log flow/yuma_plu/unit_views.tcl
 
 # the slices are timed through their own abstract of the same corner
-$(UNIT_DIR)/yuma_plu_%.lib: $(call content,$(UNIT_SCRIPTS)) $(TOP_PLACE)/6_route.odb $(TOP_FINAL)/yuma_plu.spef \
+$(UNIT_DIR)/yuma_plu_%.lib: $(call content,$(UNIT_SCRIPTS)) $(RELEASE_TOP_DB) $(RELEASE_TOP_FINAL)/yuma_plu.spef \
 		$(SLICE_ABSTRACT)/plu_slice.lef $(SLICE_ABSTRACT)/plu_slice_%.lib
 	mkdir -p $(@D)/logs
-	$(TOP_ENV) LIBS="$(call abstract_libs,$*) $(SLICE_ABSTRACT)/plu_slice_$*.lib" FINAL_DIR=$(TOP_FINAL) \
+	$(unit_database)
+	$(UNIT_ENV) LIBS="$(call abstract_libs,$*) $(SLICE_ABSTRACT)/plu_slice_$*.lib" FINAL_DIR=$(RELEASE_TOP_FINAL) \
 		UNIT_DIR=$(@D) UNIT_VIEW=$* $(UNIT_RUN) -log $(@D)/logs/$*.log flow/yuma_plu/unit_views.tcl
 
 UNIT_VIEWS := $(UNIT_DIR)/yuma_plu.lef $(foreach corner,$(ABSTRACT_CORNERS),$(UNIT_DIR)/yuma_plu_$(corner).lib)
@@ -26,12 +33,12 @@ unit-views: $(UNIT_VIEWS)
 UNIT_OUTLINE := 477.792 228.96
 UNIT_BUMPS := --vdd-bump-x 7.2 --vss-bump-x 29.0 --bump-y 25 --bump-pitch 50
 CHECK_UNIT_LEF = $(PYTHON) scripts/check_unit_lef.py --lef $(UNIT_DIR)/yuma_plu.lef \
-	--def $(TOP_FINAL)/yuma_plu.def --outline $(UNIT_OUTLINE) $(UNIT_BUMPS)
+	--def $(RELEASE_TOP_FINAL)/yuma_plu.def --outline $(UNIT_OUTLINE) $(UNIT_BUMPS)
 UNIT_CASES_DIR := tests/cases/unit_views
 UNIT_LEF_CASES := $(sort $(wildcard $(UNIT_CASES_DIR)/lef_*.case))
 
 .PHONY: check-unit-lef check-unit-lef-bad
-check-unit-lef: $(UNIT_DIR)/yuma_plu.lef $(TOP_FINAL)/yuma_plu.def
+check-unit-lef: $(UNIT_DIR)/yuma_plu.lef $(RELEASE_TOP_FINAL)/yuma_plu.def
 	$(CHECK_UNIT_LEF)
 
 # passes only if the check rejects every bad case
@@ -48,11 +55,12 @@ check-unit-lef-bad: check-unit-lef
 	exit $$failed
 
 # model against flat timing
-# The flat sessions load both levels as flat timing does and give each port
-# group's slack and the reference arrivals that the port budgets count from.
-# The parent sessions time one instance of the unit's views with the same
-# budgets and compare. Setup is compared at the slow corner, hold at the fast.
-UNIT_CHECK_DIR := $(BUILD)/yuma_plu/unit_check
+# The flat sessions load both levels as flat timing does, from the release's
+# views, and give each port group's slack and the reference arrivals that the
+# port budgets count from. The parent sessions time one instance of the unit's
+# views with the same budgets and compare. Setup is compared at the slow
+# corner, hold at the fast.
+UNIT_CHECK_DIR := $(UNIT_DIR)_check
 UNIT_CHECK_CORNERS := slow fast
 UNIT_MODEL_CASES := $(sort $(wildcard $(UNIT_CASES_DIR)/model_*.case))
 
@@ -91,7 +99,8 @@ endef
 unit-check-flat: scripts/unit_model_timing.tcl $(FLAT_INPUTS)
 	$(foreach corner,$(UNIT_CHECK_CORNERS),$(call unit_flat_session,$(corner)))
 
-check-unit-model: unit-check-flat $(UNIT_VIEWS) constraints/yuma_plu_parent.sdc
+check-unit-model: $(UNIT_VIEWS) constraints/yuma_plu_parent.sdc
+	$(MAKE) unit-check-flat FLAT_VIEWS=$(RELEASE_VIEWS)
 	$(foreach corner,$(UNIT_CHECK_CORNERS),$(call unit_parent_session,$(corner),$(UNIT_CHECK_DIR)/model/$(corner),))
 	@$(call unit_compare_table,$(UNIT_CHECK_DIR)/model); exit $$failed
 
