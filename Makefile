@@ -101,9 +101,17 @@ $(ECO_FINAL)/yuma_plu.gds: $(call content,scripts/def2gds.py) $(ECO_FINAL)/yuma_
 		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
 		> $(ECO_FINAL)/logs/gds.log 2>&1 || (tail $(ECO_FINAL)/logs/gds.log; exit 1)
 
+# the ECO's cells at the port block's south end, against release 1.0's top
+doc/images/yuma_plu_eco.png: scripts/picture.tcl $(ECO_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.def \
+		$(SLICE_ABSTRACT)/plu_slice.lef
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(ECO_FINAL)/yuma_plu.def \
+		START_DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ IMAGE_VIEW=eco IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) \
+		$(PICTURE_RUN) > $(ECO_FINAL)/logs/picture.log 2>&1 || (tail $(ECO_FINAL)/logs/picture.log; exit 1)
+
 .PHONY: pictures
 pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_layers.png \
-	doc/images/yuma_plu_small.png
+	doc/images/yuma_plu_small.png doc/images/yuma_plu_eco.png
 
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py

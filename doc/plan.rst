@@ -612,10 +612,14 @@ Clock and scan
 
 The new flops run on ``clk``. A flop joins a leaf buffer of ``clk`` within
 15 um that drives fewer than 20 sinks, the cluster size of the top's tree, so
-no old leaf grows past the size that the tree was balanced for. Twenty flops
-find room on nine leaves of the port block's tree. The other 17 share one new
-leaf buffer, a copy of the nearest leaf buffer (``BUFx8``) fed from that
-buffer's input net, so it sits at the same depth of the tree. The insertion
+no old leaf grows past the size that the tree was balanced for. A leaf that
+also feeds a clock gate is left out, because a load added there moves every
+flop behind the gate. The leaf that feeds the AXI divider's gate had room for
+7 flops, and taking them delayed the whole ``axi_clk`` tree by 7.5 ps at the
+slow corner in a first trial. Seventeen flops find room on eight leaves of
+the port block's tree. The other 20 share one new leaf buffer, a copy of the
+nearest leaf buffer (``BUFx8``) fed from that buffer's input net, so it sits
+at the same depth of the tree. The insertion
 and skew of the new flops and of every flop on the leaves that they share are
 reported against 595 ps and 100 ps.
 

@@ -171,6 +171,54 @@ set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $dbu - 2}] [expr {[$die yMin] / $dbu - 2}] \
   [expr {[$die xMax] / $dbu + 2}] [expr {[$die yMax] / $dbu + 2}]]
 
+# cells of an ECO
+# A cell is new when the start's DEF lacks it. Fill is left out. The picture
+# shows the box around the new cells.
+if {$view eq "eco"} {
+  set start [open $::env(START_DEF)]
+  set inside 0
+  while {[gets $start line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+      set old($name) 1
+    }
+  }
+  close $start
+  set new_gates {}
+  set new_flops {}
+  set new_clock {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists old([$inst getName])] || [string match FILLER* $master]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend new_flops $inst
+    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"
+              && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+      lappend new_clock $inst
+    } else {
+      lappend new_gates $inst
+    }
+  }
+  puts "new gates [llength $new_gates], new flops [llength $new_flops], new clock buffers [llength $new_clock]"
+  if {[llength $new_flops] == 0} {
+    error "no new flops against $::env(START_DEF)"
+  }
+  set xs {}
+  set ys {}
+  foreach inst [concat $new_gates $new_flops $new_clock] {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set area [list [expr {[tcl::mathfunc::min {*}$xs] / $dbu - 6}] [expr {[tcl::mathfunc::min {*}$ys] / $dbu - 6}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / $dbu + 6}] [expr {[tcl::mathfunc::max {*}$ys] / $dbu + 6}]]
+}
+
 # Fill and tap cells would hide the placed cells. The blockages of the macros
 # on M1 to M5 are drawn dark, so that they keep their outline and what is
 # highlighted over them stands out.
@@ -236,6 +284,15 @@ gui::show {
       gui::set_display_controls Layers/M6 color #ff8c00
       gui::set_display_controls Layers/M7 color #40e040
       legend {"M6" #ff8c00 "M7" #40e040}
+    }
+    eco {
+      gui::set_display_controls "Misc/Regions" visible false
+      highlight_insts $new_gates 0
+      highlight_insts $new_flops 1
+      highlight_insts $new_clock 4
+      foreach inst $new_clock {
+        gui::highlight_net [[[$inst findITerm Y] getNet] getName] 4
+      }
     }
     default {
       error "unknown picture view $view"

@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # leaves of clk
 # A leaf is a buffer that drives flop clock pins and is reached from the clk
-# port through buffers alone. Leaves of the divider's gated clock are left out.
+# port through buffers alone. Leaves of the divider's gated clock are left out,
+# and so is a leaf that also feeds a clock gate, since a new load there would
+# move every flop behind the gate.
 proc reaches_clock_port {inst} {
   while {[is_buffer $inst]} {
     set net [[$inst findITerm A] getNet]
@@ -31,12 +33,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks 0
+  set gates 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
       incr sinks
     }
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
   }
-  if {$sinks > 0 && [reaches_clock_port $inst]} {
+  if {$sinks > 0 && $gates == 0 && [reaches_clock_port $inst]} {
     set load($inst) $sinks
     lappend leaves $inst
   }
