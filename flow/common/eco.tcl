@@ -249,3 +249,18 @@ proc nets_to_route {} {
   }
   return $nets
 }
+
+# a session on a step's database, timed as the top's routing stages are
+proc open_eco_step {name} {
+  global m8_resistance m9_resistance dont_use_cells min_routing_layer max_routing_layer clock_wire_layer
+  set ::clock_tree_built 1
+  open_stage $name
+  set_propagated_clock [all_clocks]
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+  run_hook
+}

@@ -4,16 +4,7 @@ source $::env(FLOW_DIR)/yuma_plu/settings.tcl
 source $::env(ECO_SCRIPTS)/settings.tcl
 
 set scan_paths_timed 1
-set ::clock_tree_built 1
-open_stage eco_4_scan
-set_propagated_clock [all_clocks]
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_wire_layer
-run_hook
+open_eco_step eco_4_scan
 
 # repair in the functional mode
 # Scan paths are timed here too, so the new shift hops get hold repair.

@@ -3,16 +3,7 @@ source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/yuma_plu/settings.tcl
 source $::env(ECO_SCRIPTS)/settings.tcl
 
-set ::clock_tree_built 1
-open_stage eco_5_func
-set_propagated_clock [all_clocks]
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_wire_layer
-run_hook
+open_eco_step eco_5_func
 
 # repair in the shift mode
 set masters [start_masters]
