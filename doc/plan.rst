@@ -573,22 +573,22 @@ Order of the steps
 Each step is a session of its own and saves its database, so a rerun starts
 from the step whose script or input changed.
 
-==== ================ ===================================================
-Step Database         Work
-==== ================ ===================================================
-0                     start checked against run r11's DEF and netlist
-1    ``eco_1_cells``  fill out of the box, new flops and cones in,
-                      changed registers rewired, dead gates out, first
-                      places
-2    ``eco_2_place``  new cells legalized, every old cell locked
-3    ``eco_3_clock``  new flops on ``clk`` leaves, one new leaf buffer
-4    ``eco_4_scan``   new flops stitched into the nearest top chain,
-                      with a scan enable buffer of their own
-5    ``eco_5_func``   repair in ``func``, legalized
-6    ``eco_6_shift``  repair in ``shift``, legalized
-7    ``eco_7_route``  changed nets routed, antennas, refill, checks
-8    final            DEF, netlist, SPEF, SDC, merged GDS
-==== ================ ===================================================
+==== ======================== ===================================================
+Step Database                 Work
+==== ======================== ===================================================
+0                             start checked against run r11's DEF and netlist
+1    ``eco_1_cells``          fill out of the box, new flops and cones in,
+                              changed registers rewired, dead gates out, first
+                              places
+2    ``eco_2_place``          new cells legalized, every old cell locked
+3    ``eco_3_clock``          new flops on ``clk`` leaves, one new leaf buffer
+4    ``eco_4_scan``           new flops stitched into the nearest top chain,
+                              with a scan enable buffer of their own
+5    ``eco_5_repair_func``    repair in ``func``, legalized
+6    ``eco_6_repair_shift``   repair in ``shift``, legalized
+7    ``eco_7_route``          changed nets routed, antennas, refill, checks
+8    final                    DEF, netlist, SPEF, SDC, merged GDS
+==== ======================== ===================================================
 
 Repair runs before routing, so every cell it adds is placed and routed with
 the rest, and nothing is added after the last route. Antenna repair, if the

@@ -18,6 +18,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 release_start_design $held
 check_start_masters $masters
 legalize_new_cells
-report_place_timing $::env(RESULTS_DIR)/eco_5_func
+report_place_timing $::env(RESULTS_DIR)/eco_5_repair_func
 
-save_stage eco_5_func
+save_stage eco_5_repair_func

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/yuma_plu/settings.tcl
 source $::env(ECO_SCRIPTS)/settings.tcl
 
 set scan_paths_timed 1
-open_eco_step eco_6_shift
+open_eco_step eco_6_repair_shift
 
 # incremental route of the changed nets
 global_route -start_incremental
