@@ -275,3 +275,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 184,519 cells
      - `Release 1.0 <r11_release.rst>`_
+   * - e1
+     - 3694191 to 446babc, on run r11's build
+     - yuma_plu, ECO
+     - three trials of the ECO: cones in, clock, scan, repair, route, views; sign-off of the last
+     - +66.3, then +44.3 (ECO top)
+     - 0
+     - +11.9 (ECO top)
+     - 0
+     - 0
+     - 29,519, then 29,515 top cells
+     - `Release 1.1 by functional ECO <r12_release_1_1.rst>`_
+   * - r12
+     - d8aea70
+     - both, ECO
+     - make signoff: release 1.0's levels and the ECO, three sign-off runs, own checks on both tops
+     - +66.6 top, +44.3 ECO, +35.1 slice, +22.5 flat (ECO)
+     - 0
+     - +11.9 top and ECO, +12.4 slice, +11.7 flat
+     - 0
+     - 0
+     - 184,923 cells with the ECO's top
+     - `Release 1.1 by functional ECO <r12_release_1_1.rst>`_

@@ -34,3 +34,21 @@ yuma_plu,setup_slack_ns,0.066633
 yuma_plu,synth_cells,16033
 yuma_plu,timed_endpoints,14210
 yuma_plu,wire_length_um,367989
+yuma_plu_pool_short_events,bench_acquire_grant_cycles,8
+yuma_plu_pool_short_events,bench_hot_bank_stall_pct,86.28
+yuma_plu_pool_short_events,bench_ops_per_cycle,4
+yuma_plu_pool_short_events,bench_random_ops_per_cycle,3.87
+yuma_plu_pool_short_events,bench_release_wake_cycles,10
+yuma_plu_pool_short_events,cell_area_um2,3781.89
+yuma_plu_pool_short_events,core_area_um2,109395
+yuma_plu_pool_short_events,die_area_um2,109395
+yuma_plu_pool_short_events,excepted_endpoints,28
+yuma_plu_pool_short_events,exceptions,8
+yuma_plu_pool_short_events,hold_slack_ns,0.011877
+yuma_plu_pool_short_events,max_delays_ns,1.25
+yuma_plu_pool_short_events,period_ns,1.25
+yuma_plu_pool_short_events,power_mw,190.749
+yuma_plu_pool_short_events,setup_slack_ns,0.044329
+yuma_plu_pool_short_events,synth_cells,16623
+yuma_plu_pool_short_events,timed_endpoints,14358
+yuma_plu_pool_short_events,wire_length_um,370984

@@ -20,53 +20,67 @@ link repeaters outside the port block magenta and the clock trunk red. The
 and M7 (green) wires of the links and the trunk. In the
 [slice picture](doc/images/plu_slice.png) the SRAMs are outlined in yellow, the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
-`make pictures` draws all four from the routed views.
+`make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.0 is commit 3fd74e9, and the design is signed off. In run r11,
-`make signoff` rebuilt both levels from a clean checkout of that commit, and
-the sign-off command gave SIGNOFF PASS for the slice and for the top in that
-one build folder, with the project's own checks passing after them. The
-sign-off command's release runs (`--release`) passed at both levels on the
-same build, and `make handoff` built every hand-off view from it with its
-read-back checks passing. Both levels are routed, filled and merged to GDS,
-and timed flat across the hierarchy, which meets setup and hold at both
-corners in both modes. The RTL is frozen (see the Yuma-PLU plan, RTL freeze),
-with the outlines that it gives, which the locked limits hold as goals.
+Release 1.1 is signed off. It adds one control
+register, `POOL_SHORT_EVENTS` at 0x01C, which counts the refused acquire
+attempts of all 16 banks (see the Yuma-PLU interface, Release 1.1). The
+register reached the design as a functional ECO on release 1.0's routed top:
+the RTL, testbench and model changes are patches in `eco/pool_short_events/`,
+which make applies to a copy, and a scripted sequence of router sessions
+(`make eco-pool_short_events`, described in the Yuma-PLU plan, Release 1.1 by
+functional ECO) edits release 1.0's routed database. The slices keep release
+1.0's netlist, abstract and GDS. In run r12, `make signoff` rebuilt release
+1.0's two levels and the ECO from a clean checkout, and the sign-off command
+gave SIGNOFF PASS for the slice, release 1.0's top and the ECO's top, whose
+configuration (`signoff/yuma_plu_pool_short_events.toml`) compares it with
+release 1.0's routed top in its frozen check. The project's own checks passed
+on both tops.
+
+Release 1.0 is commit 3fd74e9 (run r11, `runs/r11_release.rst`), and it stays
+buildable and signed off: its RTL, testbench and layout scripts are as they
+were, and `make handoff RELEASE=1.0` still builds its hand-off folder.
+
+The [ECO picture](doc/images/yuma_plu_eco.png) shows the south end of the
+port block beside the AXI slave: the gates copied from the patched netlist and
+the ECO's repair buffers in green, the 37 new flops in yellow, and the new
+clock leaf buffer with its net in red. `make pictures` draws it from the
+ECO's routed DEF against release 1.0's.
 
 Targets and results
 -------------------
 
-All figures come from run r11 (`runs/r11_release.rst`): the routed levels that
-`make signoff` built from commit 3fd74e9, the whole sign-off run of each level
-on them, their flat timing across both levels from extracted parasitics, the
-scan shift of their netlists and the project's target checks. Run r10
-(`runs/r10_release.rst`, commit d5c8e91) gave the same figures. The layouts of
-both equal those of run r9 (`runs/r9_closure.rst`), on which the port budgets
-were derived again and the further DRC draws of run d1 were run. SRAM
-timing rests on the macros' typical-only model with 10% derates, so every
-figure that involves an SRAM is an estimate, and so are the SRAMs' power and
-the IR drop that follows from it.
+Release 1.1's figures come from run r12 (`runs/r12_release_1_1.rst`):
+`make signoff` from a clean checkout of commit d8aea70, which rebuilt release
+1.0's levels and the ECO, the whole sign-off run of each configuration, flat
+timing across both levels from extracted parasitics, the scan shift of the
+netlists and the project's target checks. Release 1.0's figures come from run
+r11 (`runs/r11_release.rst`), and run r12 rebuilt its routed views byte for
+byte. SRAM timing rests on the macros' typical-only model with 10% derates, so
+every figure that involves an SRAM is an estimate, and so are the SRAMs' power
+and the IR drop that follows from it.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) |
 |---|---|---|---|
-| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat: +31.4 ps (func), +1,123.6 ps (shift); slice sign-off +35.1 ps; top sign-off +66.6 ps | run r11 |
-| Hold at SS and FF | 8 ps uncertainty | flat: +11.7 ps at FF in both modes; slice sign-off +12.4 ps; top sign-off +11.9 ps at FF | run r11 |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | run r11 |
-| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow corner, flat) | run r11 |
-| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | run r11 |
-| Acquire to grant | at most 14 cycles | 8 cycles | bench `test=latency`, run r11 |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | bench `test=latency`, run r11 |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | bench `test=workload`, `test=random`, run r11 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | run r11 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | run r11 |
-| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | run r11 |
-| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | run r11 |
-| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um; outline goals pass at both levels | run r11 |
-| SLVT share | at most 25% | 3.00% in all (slice 1.60%, top 10.49%) | run r11 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.28% (VDD), 0.30% (VSS); top 0.94% (VDD), 1.17% (VSS), with each slice at 22.75 mW; 1.47% in all | run r11 |
-| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, the least margin 42 ps | `doc/budgets.rst`, run r9 |
-| DRC | no class of marker beyond a stock block's | none, in the sign-off's draw and five further draws at each level | runs r11 and d1 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks); with `--release` and the lock check, slice 29 and top 30 checks passed | run r11 |
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |
+| Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |
+| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |
+| Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | the same |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | 4.00 (3.87) |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | ECO top 100% and 99.7% |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | ECO top 30 and 20 |
+| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | 184,923 (top 29,515) |
+| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | slice unchanged |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | unchanged, pins and pin order unchanged (frozen check) |
+| SLVT share | at most 25% | 3.00% (slice 1.60%, top 10.49%) | 3.00% (top 10.38%) |
+| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same |
+| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |
+| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |
+| ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 |
+| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |
 
 Status
 ------
@@ -78,10 +92,13 @@ fill and GDS of both levels, the slice's abstract with one timing view a
 corner, flat timing across the hierarchy at both corners in both modes, the
 per-slice port budgets, the bus plan, the scan shift simulation through all
 36 chains of the routed netlists, the four-state run after reset, the
-project's target checks, the whole sign-off of both levels in one
-`make signoff` run and with `--release`, release 1.0, the hand-off views of `make handoff`
-with their read-back checks, and the integration notes. The pending list
-(`signoff/pending`) is empty.
+project's target checks, release 1.0 and its hand-off views, and the
+integration notes. For release 1.1: the register in the specification, the
+RTL, testbench and model patches, the saturation bench of all four counters,
+the ECO on release 1.0's routed top with its own sign-off configuration and
+goals, the whole sign-off of the slice, release 1.0's top and the ECO's top
+in one `make signoff` run, and the project's own checks on the ECO's top. The
+pending list (`signoff/pending`) is empty.
 
 Known weaknesses, none of which fails a check:
 
@@ -106,21 +123,34 @@ Known weaknesses, none of which fails a check:
   and run h1).
 - The top's equivalence check proves all but 3 of its 10,386 compare points;
   those three (`u_axi.nonowner_increment[1]` to `[3]`) rest on 20,000 random
-  cycles, which the check accepts.
+  cycles, which the check accepts. On the ECO's top 6 of 10,497 do, the same
+  three and `u_axi.pool_short_increment[1]` to `[3]`.
+- The release 1.1 testbench checks which pool-short pulses a clear drops by
+  the shape of the table in the specification, not by the bank cycle, which no
+  port shows. A design with one register fewer on the way to the count passes
+  it (run r12).
+- Saturation of the four counters is reached only by the saturation bench on
+  the RTL (`make bench-saturation`, `make eco-bench-saturation`), not by the
+  sign-off command's gate-level or mutants runs.
+- The ECO's new counter carry path is the top's worst setup path in release
+  1.1 (+22.5 ps flat, +44.3 ps in the sign-off), below release 1.0's +31.4 ps
+  and +66.6 ps. It meets, and was left as it is (run r12).
+- The ECO's sign-off DRC ran one draw of 221 of the top's 1,104 windows; no
+  further draws were made on the ECO's layout.
 - Only the placement R0 of the unit was signed off; MX, MY and R180 rest on
   the argument in the integration notes.
 
 The sign-off command is a tool that the project needs (`signoff`, version
-1.6d); only SIGNOFF PASS at both levels and a passing `make signoff` count as
-signed off.
+1.6d); only SIGNOFF PASS on every configuration and a passing `make signoff`
+count as signed off.
 
 Documents
 ---------
 
 | Document | Content |
 |---|---|
-| doc/interface.rst | ports, encodings, hash, lock semantics, ordering, resets, registers |
-| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets, RTL freeze |
+| doc/interface.rst | ports, encodings, hash, lock semantics, ordering, resets, registers, and release 1.1's register |
+| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets, RTL freeze, the ECO of release 1.1 |
 | doc/budgets.rst | the slice's port budgets and their derivation from the top's flat timing |
 | doc/bus_plan.rst | every request and wake bus: stations, layers, repeater sites, flat slack |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
@@ -137,12 +167,14 @@ models, and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, function checks of both levels (lock, design, bench, coverage, and the slice's mutants), the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, the four-state reset run and its bad cases, and the pool case sent in another allowed order, which must fail on its aim |
+| `make ci` | the test command: lock, model tests of both releases, function checks of both levels and of release 1.1 (lock, design, bench, coverage, and the slice's mutants), the saturation benches of both releases, the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, the four-state reset run and its bad cases, and the pool case sent in another allowed order, which must fail on its aim |
 | `make` | both levels to routed views and GDS, and the pictures |
-| `make final-yuma_plu` | both levels to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from the routed views |
-| `make handoff` | the hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks |
+| `make final-yuma_plu` | both levels of release 1.0 to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
+| `make eco-pool_short_events` | release 1.1's ECO on release 1.0's routed top, step by step, to DEF, netlist, SPEF, SDC and the merged GDS |
+| `make signoff` | every level from a clean checkout to GDS, release 1.0's top and the ECO's, the sign-off command on all three configurations, and the project's own checks on both tops |
+| `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from release 1.0's routed views (`FLAT_VIEWS=eco` for the ECO's, with `make eco-clocks`) |
+| `make handoff` | release 1.1's hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the patched RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks; `RELEASE=1.0` builds release 1.0's into `build/handoff-1.0` |
+| `make bench-saturation eco-bench-saturation` | the saturation bench of each release |
 | `make model` | the two Murphi models, outside CI |
 | `make mutants-yuma_plu` | the top's mutants, outside CI |
 
