@@ -297,3 +297,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 184,923 cells with the ECO's top
      - `Release 1.1 by functional ECO <r12_release_1_1.rst>`_
+   * - r13
+     - 368f08b, release 1.1
+     - both, ECO
+     - make signoff, release runs on all three configurations, make handoff
+     - +66.6 top, +44.3 ECO, +35.1 slice, +22.5 flat (ECO)
+     - 0
+     - +11.9 top and ECO, +12.4 slice, +11.7 flat
+     - 0
+     - 0
+     - 184,923 cells with the ECO's top
+     - `Release 1.1 <r13_release_1_1.rst>`_

@@ -22,7 +22,7 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.1 is signed off. It adds one control
+Release 1.1 is commit 368f08b, and it is signed off. It adds one control
 register, `POOL_SHORT_EVENTS` at 0x01C, which counts the refused acquire
 attempts of all 16 banks (see the Yuma-PLU interface, Release 1.1). The
 register reached the design as a functional ECO on release 1.0's routed top:
@@ -35,7 +35,11 @@ functional ECO) edits release 1.0's routed database. The slices keep release
 gave SIGNOFF PASS for the slice, release 1.0's top and the ECO's top, whose
 configuration (`signoff/yuma_plu_pool_short_events.toml`) compares it with
 release 1.0's routed top in its frozen check. The project's own checks passed
-on both tops.
+on both tops. Run r13 (`runs/r13_release_1_1.rst`) repeated `make signoff`
+from a clean checkout of commit 368f08b with the same routed views and
+figures, the sign-off command's release runs (`--release`) passed on all
+three configurations, and `make handoff` built release 1.1's hand-off folder
+with every read-back check passing.
 
 Release 1.0 is commit 3fd74e9 (run r11, `runs/r11_release.rst`), and it stays
 buildable and signed off: its RTL, testbench and layout scripts are as they
@@ -97,7 +101,8 @@ integration notes. For release 1.1: the register in the specification, the
 RTL, testbench and model patches, the saturation bench of all four counters,
 the ECO on release 1.0's routed top with its own sign-off configuration and
 goals, the whole sign-off of the slice, release 1.0's top and the ECO's top
-in one `make signoff` run, and the project's own checks on the ECO's top. The
+in one `make signoff` run and with `--release`, the project's own checks on
+the ECO's top, and release 1.1's hand-off folder. The
 pending list (`signoff/pending`) is empty.
 
 Known weaknesses, none of which fails a check:
