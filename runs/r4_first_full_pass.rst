@@ -66,6 +66,6 @@ branches.
 
 Not run: new budgets for the wake link and the events, which need the slice
 closed and the top laid out again. The whole sign-off runs read the final
-views from a clean working tree of the same commit, so their lock item has no
-shared folder to compare; the lock was compared in separate runs on the same
-views.
+views from a clean working tree of the same commit outside the project's
+folder, where the locked limits are not beside it, so their lock item was not
+applicable; the lock was compared in separate runs on the same views.
