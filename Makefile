@@ -12,6 +12,31 @@ SLICE_RTL_FILES := rtl/plu_pkg.sv rtl/plu_slice.sv rtl/plu_slice_queue.sv rtl/pl
 .PHONY: all
 all: final-yuma_plu pictures
 
+# speed grades
+# Grade 900 is release 1.1's design built again from synthesis for a 1.111 ns
+# main clock (Yuma-PLU plan, grade 900). Its constraints, layout settings and
+# design files stand beside release 1.0's wherever they differ, and its results
+# go to a folder of its own under the build, so that nothing that releases 1.0
+# and 1.1 read changes. 'make GRADE=900 goal' makes a goal for the grade; it
+# reads release 1.1's sources from the main build's patched copy.
+GRADES := 900
+GRADE ?=
+# release 1.2 is grade 900
+ifeq ($(RELEASE),1.2)
+override GRADE := 900
+endif
+MAIN_BUILD := $(BUILD)
+FLOW_DIR := flow
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), and only $(GRADES) is known)
+endif
+override BUILD := $(MAIN_BUILD)/$(GRADE)
+FLOW_DIR := flow/$(GRADE)
+endif
+# a grade's own constraint file where it has one, else release 1.0's
+sdc_file = $(firstword $(if $(GRADE),$(wildcard constraints/$(GRADE)/$(1).sdc)) constraints/$(1).sdc)
+
 # content stamps
 # A stamp is rewritten only when its file's content changes, so a stage is redone
 # when an input changes and not when a checkout gives it a new date.
@@ -26,7 +51,7 @@ $(BUILD)/stamps/%.sum: % FORCE
 # copy of rtl/, tb/ and model/, from which its netlist and bench are built.
 ECO := pool_short_events
 ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_SOURCE := $(ECO_DIR)/source
+ECO_SOURCE := $(if $(GRADE),$(MAIN_BUILD)/eco/$(ECO)/source,$(ECO_DIR)/source)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/macros/*.sv tb/unit/*.sv model/*.py))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
@@ -42,6 +67,12 @@ $(ECO_SOURCE)/applied: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
+
+# The grade synthesizes release 1.1's sources.
+ifneq ($(GRADE),)
+SYNTH_FILES_plu_slice := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))
+SYNTH_FILES_yuma_plu := $(ECO_RTL_FILES)
+endif
 
 include tools/tools.mk
 include model/model.mk
@@ -177,6 +208,8 @@ check-targets-bad:
 	exit $$failed
 
 # sign-off runs while working
+# A grade's configurations carry its name: plu_slice_900, yuma_plu_900.
+config = $(1)$(if $(GRADE),_$(GRADE))
 # Each run gets its own folder, since a run empties the one it writes.
 .PHONY: function-plu_slice function-yuma_plu early-plu_slice early-yuma_plu lock
 lock:
@@ -185,20 +218,20 @@ lock:
 # The top's mutants take about 45 minutes, most of it in proofs over the whole
 # unit, so CI draws mutants at the slice level and the top's run separately.
 function-plu_slice:
-	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function/plu_slice
+	$(SIGNOFF) run signoff/$(call config,plu_slice).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function/plu_slice
 
 function-yuma_plu:
-	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-function/yuma_plu
+	$(SIGNOFF) run signoff/$(call config,yuma_plu).toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff-function/yuma_plu
 
 .PHONY: mutants-yuma_plu
 mutants-yuma_plu:
-	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants/yuma_plu
+	$(SIGNOFF) run signoff/$(call config,yuma_plu).toml -j $(THREADS) --only mutants --out $(BUILD)/signoff-mutants/yuma_plu
 
 early-plu_slice: $(SLICE_PLACE)/4_place.def
-	$(SIGNOFF) run signoff/plu_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/plu_slice
+	$(SIGNOFF) run signoff/$(call config,plu_slice).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/plu_slice
 
 early-yuma_plu: $(BUILD)/yuma_plu/synth/yuma_plu.v
-	$(SIGNOFF) run signoff/yuma_plu.toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/yuma_plu
+	$(SIGNOFF) run signoff/$(call config,yuma_plu).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early/yuma_plu
 
 # whole sign-off from a clean checkout
 # Every level is rebuilt to GDS, release 1.0's top and the ECO's top on it, the
@@ -221,25 +254,51 @@ SIGNOFF_ECO_SCRIPTS := scan-eco scan-eco-bad reset-x-eco reset-x-eco-bad \
 
 .PHONY: signoff signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF)
 signoff-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
-	$(SIGNOFF) run signoff/plu_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/plu_slice
+	$(SIGNOFF) run signoff/$(call config,plu_slice).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/plu_slice
 
 signoff-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds abstract-plu_slice
-	$(SIGNOFF) run signoff/yuma_plu.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/yuma_plu
+	$(SIGNOFF) run signoff/$(call config,yuma_plu).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/yuma_plu
 
 # The configuration reads the ECO's views from their own folder, whatever
 # ECO_VIEWS names.
 signoff-$(ECO_SIGNOFF): eco-$(ECO) eco-source eco-synth abstract-plu_slice
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(ECO_SIGNOFF)
 
-# A failed step is listed with its variables, since the ECO's checks share
-# their targets with release 1.0's.
+# pins of the grades
+# A grade keeps release 1.0's pins at both levels. Its tables are written from
+# release 1.0's routed views and committed, so the grade builds without them.
+.PHONY: grade-pins
+grade-pins: $(SLICE_FINAL)/plu_slice.def $(TOP_FINAL)/yuma_plu.def
+	$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
+		$(PYTHON) scripts/pin_places.py $(BUILD)/$(level)/final/$(level).def \
+		--source "release 1.0's routed $(level), make grade-pins" > flow/$(grade)/$(level)/pins.tcl &&)) true
+
+# scan shift through the routed netlists of both levels, and the four-state
+# run of a grade's routed top, which is release 1.1's design
+.PHONY: scan-final scan-final-bad reset-x-final reset-x-final-bad
+scan-final:
+	$(MAKE) scan SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v
+scan-final-bad:
+	$(MAKE) scan-bad SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v
+reset-x-final:
+	$(MAKE) reset-x-eco ECO_VIEWS=$(TOP_FINAL)
+reset-x-final-bad:
+	$(MAKE) reset-x-eco-bad ECO_VIEWS=$(TOP_FINAL)
+
+# grade 900: both levels from synthesis to GDS, the command on both, and the
+# project's checks on the grade's routed views
+GRADE_SIGNOFF_STEPS := final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
+	scan-final scan-final-bad reset-x-final reset-x-final-bad check-floorplan check-floorplan-bad \
+	check-targets check-targets-bad flat-timing flat-clocks bus-plan
+SIGNOFF_GRADE_STEPS := $(foreach grade,$(GRADES),$(foreach step,$(GRADE_SIGNOFF_STEPS),"GRADE=$(grade) $(step)"))
+
+# A failed step is listed with its variables, since the ECO's and the grade's
+# checks share their targets with release 1.0's.
 signoff:
 	@failed=""; \
 	for step in final-plu_slice abstract-plu_slice final-yuma_plu eco-$(ECO) \
-		signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF) \
-		"scan SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
-		"scan-bad SCAN_SLICE_NETLIST=$(SLICE_FINAL)/plu_slice.v SCAN_TOP_NETLIST=$(TOP_FINAL)/yuma_plu.v" \
-		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS); do \
+		signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF) scan-final scan-final-bad \
+		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS) $(SIGNOFF_GRADE_STEPS); do \
 		echo "== $$step"; \
 		$(MAKE) $$step || failed="$$failed\n  $$step"; \
 	done; \
@@ -260,7 +319,7 @@ eco-model-test: $(ECO_SOURCE)/applied
 # so that the placed-design check sees legal cell positions.
 .PHONY: ci ci-layout ci-eco function-eco
 ci: lock model-test eco-model-test
-	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout ci-grades
 
 function-eco: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
@@ -269,6 +328,19 @@ function-eco: $(ECO_SOURCE)/applied
 ci-eco:
 	$(MAKE) function-eco
 	$(MAKE) eco-bench-saturation bench-saturation
+
+# each grade as release 1.0: lock, design and bench of both configurations,
+# and the slice's flow through placement with the equivalence check and the
+# early sign-off of both levels
+.PHONY: ci-grades ci-grade
+ci-grades:
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) ci-grade &&) true
+
+ci-grade:
+	$(MAKE) function-plu_slice function-yuma_plu
+	$(MAKE) place-plu_slice
+	$(MAKE) equiv-plu_slice EQUIV_NETLIST=$(SLICE_PLACE)/4_place.v
+	$(MAKE) early-plu_slice early-yuma_plu
 
 ci-layout:
 	$(MAKE) place-plu_slice

@@ -270,10 +270,15 @@ foreach pattern $channel_pins {
 }
 set_io_pin_constraint -pin_names $link_names -region left:2-[format %.3f $waiter_bottom]
 set_io_pin_constraint -pin_names $channel_names -region bottom:[join $channel_pin_span -]
-place_pin -pin_name clk -layer $pin_layer_vertical \
-  -location [list [snap [expr {$width / 2.0}] 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2 -min_distance $pin_min_distance
+if {[info exists pin_places]} {
+  # a speed grade keeps release 1.0's pins
+  place_pin_table $pin_units $pin_places
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical \
+    -location [list [snap [expr {$width / 2.0}] 0.048] 0] -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 2 -min_distance $pin_min_distance
+}
 
 # checks
 set macros [lmap placement $placements {lindex $placement 0}]

@@ -247,10 +247,15 @@ foreach port [get_ports {rst_n axi_rst_n axi_phase scan_en test_mode scan_in* sc
   lappend south_names [get_name $port]
 }
 set_io_pin_constraint -pin_names $south_names -region bottom:*
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] \
-  -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2
+if {[info exists pin_places]} {
+  # a speed grade keeps release 1.0's pins
+  place_pin_table $pin_units $pin_places
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] \
+    -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 2
+}
 
 # checks
 foreach net {VDD VSS} {
