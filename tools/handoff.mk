@@ -1,6 +1,6 @@
 # hand-off folder: every view that chip integration takes, with its manifest
-# The release's views and folders are chosen in timing.mk, and the slices'
-# views are release 1.0's in both releases.
+# The release's views and folders are chosen in timing.mk. The slices' views
+# are release 1.0's in releases 1.0 and 1.1, and the grade's own in release 1.2.
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -19,7 +19,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
-sdc_inputs_plu_slice = flow/common/write_sdc.tcl flow/common/open.tcl
+sdc_inputs_plu_slice = flow/common/write_sdc.tcl flow/common/open.tcl $(if $(GRADE),$(FLOW_DIR)/common/open.tcl)
 sdc_inputs_yuma_plu = flow/yuma_plu/write_sdc.tcl scripts/flat_open.tcl
 sdc_views_plu_slice = $(SLICE_FINAL)/plu_slice.def
 sdc_views_yuma_plu = $(SLICE_FINAL)/plu_slice.def $(RELEASE_TOP_FINAL)/yuma_plu.def
@@ -29,10 +29,10 @@ sdc_env_yuma_plu = FLAT_CLOCKS=propagated SLICE_NETLIST=$(SLICE_FINAL)/plu_slice
 	TOP_SPEF=$(RELEASE_TOP_FINAL)/yuma_plu.spef
 
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $$(call content,$$(sdc_inputs_$(1)) constraints/$(1)_$(2).sdc \
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $$(call content,$$(sdc_inputs_$(1)) $$(call sdc_file,$(1)_$(2)) \
 		constraints/environment.sdc) $$(sdc_views_$(1))
 	mkdir -p $$(@D)/logs
-	$$(sdc_env_$(1)) LIBS="$$(call flat_libs,$(3))" SDC=constraints/$(1)_$(2).sdc SDC_OUT=$$@ \
+	$$(sdc_env_$(1)) LIBS="$$(call flat_libs,$(3))" SDC=$$(call sdc_file,$(1)_$(2)) SDC_OUT=$$@ \
 		$$(HANDOFF_RUN) -log $$(@D)/logs/$(1)_$(2)_$(3).log $$(firstword $$(sdc_inputs_$(1))) > /dev/null
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -47,9 +47,10 @@ $(HANDOFF_WORK)/yuma_plu.v: $(RELEASE_TOP_FINAL)/yuma_plu.v $(SLICE_FINAL)/plu_s
 # The slice's module is proved once, and the top's with plu_slice as a box at
 # its pins, so the two jobs cover all eight instances at the size of one level
 # each. Scan is held off as in equiv-plu_slice, and scan_out leaves both sides.
-# Release 1.1 is proved against the patched RTL. Its top holds release 1.0's
-# gates and the new cones of the patched synthesis, so both syntheses give
-# hints.
+# Releases 1.1 and 1.2 are proved against the patched RTL. Release 1.1's top
+# holds release 1.0's gates and the new cones of the patched synthesis, so
+# both syntheses give hints. Release 1.2 synthesized the patched RTL afresh,
+# so its own synthesis gives them.
 HANDOFF_EQUIV_DIR = $(shell readlink -f $(BUILD))/$(HANDOFF_NAME)_work/equiv
 ifeq ($(RELEASE),1.0)
 handoff_equiv_rtl_plu_slice = $(SLICE_RTL_FILES)
@@ -59,8 +60,13 @@ HANDOFF_EQUIV_INPUTS := $(BUILD)/yuma_plu/synth/yuma_plu.v
 else
 handoff_equiv_rtl_plu_slice = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))
 handoff_equiv_rtl_yuma_plu = $(ECO_RTL_FILES)
+ifeq ($(RELEASE),1.2)
+handoff_equiv_hints_yuma_plu = $(BUILD)/yuma_plu/synth
+HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(BUILD)/yuma_plu/synth/yuma_plu.v
+else
 handoff_equiv_hints_yuma_plu = $(ECO_DIR)/synth $(BUILD)/yuma_plu/synth
 HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(ECO_DIR)/synth/yuma_plu.v
+endif
 endif
 handoff_equiv_hints_plu_slice = $(BUILD)/plu_slice/synth
 handoff_equiv_box_yuma_plu = --blackbox plu_slice
@@ -126,6 +132,13 @@ HANDOFF_VIEWS = \
 	$(call handoff_view,bus_plan.rst,yuma_plu,doc,doc/bus_plan.rst) \
 	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(RELEASE_FLAT_DIR)/bus_plan.txt)
 
+# clock periods that every SDC of the folder must give, by level and mode
+# A longer period than the release's only adds slack, so the folder's flat
+# timing alone would pass an SDC of the wrong release.
+HANDOFF_SHIFT_PERIOD := 10000
+HANDOFF_PERIODS = $(foreach level,$(LEVELS),--period $(level)_func clk $(RELEASE_CLOCK_PERIOD) \
+	--period $(level)_shift clk $(HANDOFF_SHIFT_PERIOD)) --period yuma_plu_func axi_clk $(RELEASE_AXI_PERIOD)
+
 HANDOFF_SOURCES = $(HANDOFF_SDCS) \
 	$(HANDOFF_WORK)/yuma_plu.v $(foreach level,$(LEVELS),$(HANDOFF_WORK)/equiv/$(level).pass)
 
@@ -138,7 +151,7 @@ handoff-folder: $(HANDOFF_BUILDS) $(if $(filter yes,$(HANDOFF_UNIT_VIEWS)),unit-
 	$(HANDOFF_SCRIPT) collect --out $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 handoff-check:
-	$(HANDOFF_SCRIPT) check --dir $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+	$(HANDOFF_SCRIPT) check --dir $(HANDOFF_DIR) $(HANDOFF_VIEWS) $(HANDOFF_PERIODS)
 
 # flat timing on the folder's files, then the same table as from the build's views
 HANDOFF_FLAT_DIR = $(BUILD)/flat/$(HANDOFF_NAME)
@@ -157,9 +170,12 @@ handoff-timing:
 # Each case edits a copy of the folder, and passes only if every read-back
 # that it names (check, timing) rejects the copy. Timing runs one mode and
 # corner to save time.
-HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff/*.case))
+HANDOFF_CASES := $(call release_cases,tests/cases/handoff,*.case)
 HANDOFF_BAD_MODE ?= func
 HANDOFF_BAD_CORNER ?= slow
+# The timing read-back's make is named through a variable, so that make -n
+# prints the loop and does not run it, as the loop writes the bad copies.
+HANDOFF_BAD_MAKE = $(MAKE)
 handoff-bad:
 	@failed=0; \
 	for case in $(HANDOFF_CASES); do \
@@ -167,10 +183,10 @@ handoff-bad:
 		$(HANDOFF_SCRIPT) bad --dir $(HANDOFF_DIR) --to $$copy --case $$case > /dev/null || { failed=1; continue; }; \
 		for readback in $$(sed -n 's/^reject //p' $$case); do \
 			if [ $$readback = check ]; then \
-				output=$$($(HANDOFF_SCRIPT) check --dir $$copy --skip-gds $(HANDOFF_VIEWS) 2>&1); status=$$?; \
+				output=$$($(HANDOFF_SCRIPT) check --dir $$copy --skip-gds $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) 2>&1); status=$$?; \
 				found=$$(echo "$$output" | grep -m1 '^FAIL '); \
 			else \
-				output=$$($(MAKE) --no-print-directory flat-timing FLAT_VIEWS=handoff HANDOFF_DIR=$$copy \
+				output=$$($(HANDOFF_BAD_MAKE) --no-print-directory flat-timing FLAT_VIEWS=handoff HANDOFF_DIR=$$copy \
 					FLAT_DIR=$$copy.flat FLAT_MODES=$(HANDOFF_BAD_MODE) FLAT_CORNERS=$(HANDOFF_BAD_CORNER) 2>&1); \
 				status=$$?; found=$$(echo "$$output" | grep -m1 -E 'FAIL|did not run|No rule to make'); \
 			fi; \

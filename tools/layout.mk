@@ -6,14 +6,14 @@ LAYPNR_RUN = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -no_init -exit
 
 SLICE_NETLIST ?= $(BUILD)/plu_slice/synth/plu_slice.v
 TOP_NETLIST ?= $(BUILD)/yuma_plu/synth/yuma_plu.v
-SLICE_SDC ?= constraints/plu_slice_func.sdc
-TOP_SDC ?= constraints/yuma_plu_func.sdc
+SLICE_SDC ?= $(call sdc_file,plu_slice_func)
+TOP_SDC ?= $(call sdc_file,yuma_plu_func)
 
 SLICE_PLACE := $(BUILD)/plu_slice/place
 SLICE_ABSTRACT := $(BUILD)/plu_slice/abstract
 TOP_PLACE := $(BUILD)/yuma_plu/place
 
-LAYOUT_ENV = FLOW_DIR=flow TOOL_STEPS=tools/steps PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) TOOL_STEPS=tools/steps PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
 	CELL_LEFS="$(CELL_LEFS)"
 
 SLICE_ENV = $(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" LIBS="$(SS_LIBS) $(MACRO_LIBS)" \
@@ -25,9 +25,13 @@ TOP_ENV = $(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" \
 
 # the checks that end the flow through global placement with an error
 CHECKED_RUN = --run-record $(@D)/logs/$(basename $(@F)).json --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW))
-LAYOUT_ALLOW ?=
+# A grade's top times each link's top side against the slice's budget by an
+# input or output delay at the slice pin, which takes over that pin's check in
+# the slice's view, as the router's warning STA-3442 says.
+LAYOUT_ALLOW ?= $(if $(GRADE),STA-3442)
 
-SLICE_SCRIPTS := flow/common/open.tcl flow/plu_slice/settings.tcl
+SLICE_SCRIPTS := flow/common/open.tcl flow/plu_slice/settings.tcl \
+	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/plu_slice/settings.tcl $(FLOW_DIR)/plu_slice/pins.tcl)
 
 # slice
 $(SLICE_PLACE)/2_floorplan.odb: $(call content,flow/plu_slice/floorplan.tcl tools/hooks/check.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) constraints/environment.sdc) $(SLICE_NETLIST)
@@ -89,7 +93,8 @@ $(SLICE_ABSTRACT)/plu_slice_%.lib: $(call content,flow/plu_slice/abstract.tcl fl
 
 abstract-plu_slice: $(SLICE_ABSTRACT)/plu_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)
 
-TOP_SCRIPTS := flow/common/open.tcl flow/yuma_plu/settings.tcl
+TOP_SCRIPTS := flow/common/open.tcl flow/yuma_plu/settings.tcl \
+	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/yuma_plu/settings.tcl $(FLOW_DIR)/yuma_plu/pins.tcl)
 TOP_VIEWS := $(SLICE_ABSTRACT)/plu_slice.lef $(SLICE_ABSTRACT)/plu_slice_slow.lib
 
 # top

@@ -5,15 +5,15 @@ EQCHECK ?= eqcheck
 SYNTH_ENV = SS_LIBS="$(SS_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF="$(TECH_LEF)" \
 	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
 
-SYNTH_FILES_plu_slice := $(SLICE_RTL_FILES)
-SYNTH_FILES_yuma_plu := $(RTL_FILES)
+SYNTH_FILES_plu_slice ?= $(SLICE_RTL_FILES)
+SYNTH_FILES_yuma_plu ?= $(RTL_FILES)
 
 define synth_rule
-$(BUILD)/$(1)/synth/$(1).v: $$(call content,tools/synth.tcl $$(SYNTH_FILES_$(1)) constraints/$(1)_func.sdc constraints/environment.sdc)
+$(BUILD)/$(1)/synth/$(1).v: $$(call content,tools/synth.tcl $$(SYNTH_FILES_$(1)) $$(call sdc_file,$(1)_func) constraints/environment.sdc)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	@echo "synthesis of $(1) in $$(@D)"
-	@$(SYNTH_ENV) SYNTH_FILES="$$(SYNTH_FILES_$(1))" $(GATESYN) --run-record $$(@D)/synth.run.json \
+	@$(SYNTH_ENV) SYNTH_FILES="$$(SYNTH_FILES_$(1))" SYNTH_SDC=$$(call sdc_file,$(1)_func) $(GATESYN) --run-record $$(@D)/synth.run.json \
 		tools/synth.tcl $(1) $$(@D) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -h 'FLOW-040' $$(@D)/synth.log
 	@cat $$(@D)/counts.txt
@@ -41,7 +41,7 @@ equiv-plu_slice: $(EQUIV_NETLIST) $(BUILD)/plu_slice/synth/plu_slice.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top plu_slice $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(SLICE_RTL_FILES) \
+		--remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(SYNTH_FILES_plu_slice) \
 		> $(EQUIV_DIR)/reference.log 2>&1 || (cat $(EQUIV_DIR)/reference.log; exit 1)
 	perl -0pe 's/(module plu_slice\s*\([^;]*?),\s*scan_out\s*\)/$$1)/; s/(module plu_slice\s*\([^;]*?)\bscan_out\s*,/$$1/;' \
 		-e 's/\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \

@@ -31,7 +31,12 @@ if {$level eq "yuma_plu"} {
   read_rtl -top $level {*}$env(SYNTH_FILES)
   set_reset_inputs rst_n
 }
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# A speed grade names its own constraints.
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff -read_dir constraints $env(SYNTH_SDC)
+} else {
+  read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+}
 
 # clock gates
 # Instantiated gates carry their own test enable and stay as written.

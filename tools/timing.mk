@@ -4,8 +4,9 @@ FLAT_RUN = $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -no_init -exit
 
 # release whose views the hand-off folder takes
 # Release 1.1 is the ECO's routed top on release 1.0's slices. RELEASE=1.0
-# builds the frozen release's folder beside it.
-RELEASE ?= 1.1
+# builds the frozen release's folder beside it. Release 1.2 is grade 900, both
+# levels built again from release 1.1's sources, in the grade's own folder.
+RELEASE ?= $(if $(GRADE),1.2,1.1)
 ifeq ($(RELEASE),1.0)
 RELEASE_TOP_FINAL := $(TOP_FINAL)
 RELEASE_TOP_DB := $(TOP_PLACE)/6_route.odb
@@ -20,9 +21,36 @@ RELEASE_TOP_TARGET := eco-$(ECO)
 RELEASE_VIEWS := eco
 RELEASE_UNIT_DIR := $(ECO_DIR)/unit
 HANDOFF_NAME ?= handoff
+else ifeq ($(RELEASE),1.2)
+RELEASE_TOP_FINAL := $(TOP_FINAL)
+RELEASE_TOP_DB := $(TOP_PLACE)/6_route.odb
+RELEASE_TOP_TARGET := final-yuma_plu
+RELEASE_VIEWS := final
+RELEASE_UNIT_DIR := $(BUILD)/yuma_plu/unit
+HANDOFF_NAME ?= handoff-1.2
 else
-$(error RELEASE is $(RELEASE), and only 1.0 and 1.1 are known)
+$(error RELEASE is $(RELEASE), and only 1.0, 1.1 and 1.2 are known)
 endif
+ifneq ($(GRADE),)
+ifneq ($(RELEASE),1.2)
+$(error grade $(GRADE) builds release 1.2, not $(RELEASE))
+endif
+endif
+
+# functional clock periods of the release in ps, which the read-backs expect
+ifeq ($(RELEASE),1.2)
+RELEASE_CLOCK_PERIOD := 1111
+RELEASE_AXI_PERIOD := 2222
+else
+RELEASE_CLOCK_PERIOD := 1250
+RELEASE_AXI_PERIOD := 2500
+endif
+
+# bad cases named $(2) in folder $(1): a grade's own case takes the place of
+# release 1.0's of the same name, since a case may edit a written period
+release_cases = $(strip $(foreach name,$(sort $(notdir $(wildcard $(1)/$(2) $(if $(GRADE),$(1)/$(GRADE)/$(2))))),\
+	$(firstword $(if $(GRADE),$(wildcard $(1)/$(GRADE)/$(name))) $(1)/$(name))))
+
 RELEASE_FLAT_DIR ?= $(BUILD)/flat/$(RELEASE_VIEWS)
 HANDOFF_DIR ?= $(BUILD)/$(HANDOFF_NAME)
 
@@ -87,7 +115,7 @@ flat_top_spef = $(TOP_FINAL)/yuma_plu.spef
 FLAT_CLOCKS ?= propagated
 endif
 
-flat_sdc ?= constraints/yuma_plu_$(1).sdc
+flat_sdc ?= $(call sdc_file,yuma_plu_$(1))
 FLAT_ENV = FLAT_CLOCKS=$(FLAT_CLOCKS) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST)
 
 ifeq ($(FLAT_VIEWS),place)

@@ -3,7 +3,8 @@
 UNIT_THREADS ?= 4
 UNIT_RUN = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -no_init -exit
 UNIT_DIR ?= $(RELEASE_UNIT_DIR)
-UNIT_SCRIPTS := flow/yuma_plu/unit_views.tcl flow/common/open.tcl $(TOP_SDC) constraints/environment.sdc
+UNIT_SCRIPTS := flow/yuma_plu/unit_views.tcl flow/common/open.tcl $(TOP_SDC) constraints/environment.sdc \
+	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl)
 
 # The views script opens its stage by the name 6_route, so the release's
 # routed top is linked under that name in a folder of its own.
@@ -35,7 +36,7 @@ UNIT_BUMPS := --vdd-bump-x 7.2 --vss-bump-x 29.0 --bump-y 25 --bump-pitch 50
 CHECK_UNIT_LEF = $(PYTHON) scripts/check_unit_lef.py --lef $(UNIT_DIR)/yuma_plu.lef \
 	--def $(RELEASE_TOP_FINAL)/yuma_plu.def --outline $(UNIT_OUTLINE) $(UNIT_BUMPS)
 UNIT_CASES_DIR := tests/cases/unit_views
-UNIT_LEF_CASES := $(sort $(wildcard $(UNIT_CASES_DIR)/lef_*.case))
+UNIT_LEF_CASES := $(call release_cases,$(UNIT_CASES_DIR),lef_*.case)
 
 .PHONY: check-unit-lef check-unit-lef-bad
 check-unit-lef: $(UNIT_DIR)/yuma_plu.lef $(RELEASE_TOP_FINAL)/yuma_plu.def
@@ -62,10 +63,13 @@ check-unit-lef-bad: check-unit-lef
 # corner, hold at the fast.
 UNIT_CHECK_DIR := $(UNIT_DIR)_check
 UNIT_CHECK_CORNERS := slow fast
-UNIT_MODEL_CASES := $(sort $(wildcard $(UNIT_CASES_DIR)/model_*.case))
+UNIT_MODEL_CASES := $(call release_cases,$(UNIT_CASES_DIR),model_*.case)
 
-UNIT_FLAT_ENV = $(FLAT_ENV) FLAT_CLOCKS=propagated SDC=$(TOP_SDC)
-UNIT_PARENT_ENV = TECH_LEF="$(TECH_LEF)" UNIT_LEF=$(UNIT_DIR)/yuma_plu.lef PARENT_SDC=constraints/yuma_plu_parent.sdc
+# Both sides must time the release's own clock periods.
+UNIT_PERIODS = CLOCK_PERIODS="clk $(RELEASE_CLOCK_PERIOD) axi_clk $(RELEASE_AXI_PERIOD)"
+UNIT_FLAT_ENV = $(FLAT_ENV) FLAT_CLOCKS=propagated SDC=$(TOP_SDC) $(UNIT_PERIODS)
+UNIT_PARENT_ENV = TECH_LEF="$(TECH_LEF)" UNIT_LEF=$(UNIT_DIR)/yuma_plu.lef PARENT_SDC=$(call sdc_file,yuma_plu_parent) \
+	$(UNIT_PERIODS)
 
 # A session that fails leaves no result file, and the comparison fails for it.
 define unit_flat_session
@@ -99,7 +103,7 @@ endef
 unit-check-flat: scripts/unit_model_timing.tcl $(FLAT_INPUTS)
 	$(foreach corner,$(UNIT_CHECK_CORNERS),$(call unit_flat_session,$(corner)))
 
-check-unit-model: $(UNIT_VIEWS) constraints/yuma_plu_parent.sdc
+check-unit-model: $(UNIT_VIEWS) $(call sdc_file,yuma_plu_parent)
 	$(MAKE) unit-check-flat FLAT_VIEWS=$(RELEASE_VIEWS)
 	$(foreach corner,$(UNIT_CHECK_CORNERS),$(call unit_parent_session,$(corner),$(UNIT_CHECK_DIR)/model/$(corner),))
 	@$(call unit_compare_table,$(UNIT_CHECK_DIR)/model); exit $$failed
