@@ -145,6 +145,76 @@ def check_sdc(name, text, faults):
                 faults.append(f"{name}: reads another file: {part.strip()[:100]}")
 
 
+def option(command, flag):
+    found = re.search(rf"\s{flag}\s+(\[[^\]]*\]|\{{[^}}]*\}}|\S+)", command)
+    return found.group(1) if found else None
+
+
+def objects(text):
+    return " ".join(re.sub(r"[{}\[\]]", " ", text).split())
+
+
+def clock_periods(name, text, faults):
+    created = {}
+    targets = {}
+    generated = []
+    for command in tcl_commands(text):
+        words = command.split()
+        if words[0] == "create_clock":
+            clock = option(command, "-name")
+            period = option(command, "-period")
+            target = re.findall(r"\[[^\]]*\]", command)
+            if clock is None or not re.fullmatch(r"[0-9.]+", period or ""):
+                faults.append(f"{name}: a clock without a name or a plain period: {command[:100]}")
+                continue
+            created[clock] = float(period)
+            if target:
+                targets[objects(target[-1])] = clock
+        elif words[0] == "create_generated_clock":
+            generated.append(command)
+    # a generated clock may hang on another generated one, so it is resolved in turns
+    while generated:
+        left = []
+        for command in generated:
+            master = option(command, "-master_clock") or targets.get(objects(option(command, "-source") or ""))
+            if master not in created:
+                left.append(command)
+                continue
+            if option(command, "-edges") is not None:
+                faults.append(f"{name}: a clock given by its edges, whose period is not read: {command[:100]}")
+                continue
+            divide = float(option(command, "-divide_by") or 1)
+            multiply = float(option(command, "-multiply_by") or 1)
+            created[option(command, "-name")] = created[master] * divide / multiply
+            target = re.findall(r"\[[^\]]*\]", command)
+            if target:
+                targets[objects(target[-1])] = option(command, "-name")
+        if len(left) == len(generated):
+            for command in left:
+                faults.append(f"{name}: no master clock found for {command[:100]}")
+            break
+        generated = left
+    return created
+
+
+def check_periods(name, text, expected, faults):
+    view = name[:-len(".sdc")].rsplit("_", 1)[0]
+    if view not in expected:
+        faults.append(f"{name}: no clock period is expected for {view}")
+        return {}
+    periods = clock_periods(name, text, faults)
+    for clock in list(periods) + [clock for clock in expected[view] if clock not in periods]:
+        if clock not in periods:
+            faults.append(f"{name}: creates no clock {clock}, which the release times at "
+                          f"{expected[view][clock]:g} ps")
+        elif clock not in expected[view]:
+            faults.append(f"{name}: creates clock {clock}, which the release does not have")
+        elif abs(periods[clock] - expected[view][clock]) > 0.001:
+            faults.append(f"{name}: {clock} has a period of {periods[clock]:g} ps, "
+                          f"not {expected[view][clock]:g} ps")
+    return periods
+
+
 def check_netlist(name, text, faults):
     modules = re.findall(r"^\s*module\s+([\w$\\]+)", text, re.M)
     for module in ("yuma_plu", "plu_slice"):
@@ -192,14 +262,17 @@ def check(args):
         print(f"FAIL {folder} is not a folder")
         sys.exit(1)
     faults = []
+    expected = {}
+    for view, clock, period in args.period:
+        expected.setdefault(view, {})[clock] = float(period)
     revision, entries = read_manifest(folder)
     if revision is None:
         faults.append(f"{MANIFEST} is missing or names no commit")
     for line in entries.pop("", []):
         faults.append(f"{MANIFEST}: unparsed line: {line[:100]}")
 
-    expected = [view[0] for view in args.view] + [README]
-    for name in expected:
+    listed = [view[0] for view in args.view] + [README]
+    for name in listed:
         if name not in entries:
             faults.append(f"{name} is not in the manifest")
         if not (folder / name).is_file():
@@ -207,7 +280,7 @@ def check(args):
     for name, entry in entries.items():
         path = folder / name
         if not path.is_file():
-            if name in expected:
+            if name in listed:
                 continue
             faults.append(f"{name} is in the manifest but not in the folder")
         elif str(path.stat().st_size) != entry["bytes"] or sha1(path) != entry["sha1"]:
@@ -216,12 +289,15 @@ def check(args):
         if path.name not in entries and path.name != MANIFEST:
             faults.append(f"{path.name} is in the folder but not in the manifest")
 
+    periods = {}
     for name in entries:
         path = folder / name
         if not path.is_file():
             continue
         if name.endswith(".sdc"):
             check_sdc(name, path.read_text(), faults)
+            for clock, period in check_periods(name, path.read_text(), expected, faults).items():
+                periods.setdefault((clock, period), []).append(name)
         elif name.endswith(".v"):
             check_netlist(name, path.read_text(), faults)
         elif name.endswith(".spef"):
@@ -232,6 +308,8 @@ def check(args):
             check_gds(path, faults)
 
     print(f"{len(entries)} files in the manifest of commit {revision}")
+    for (clock, period), names in sorted(periods.items()):
+        print(f"{clock} at {period:g} ps in {len(names)} SDC files")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
@@ -299,6 +377,8 @@ def main():
     check_parser.add_argument("--dir", required=True)
     check_parser.add_argument("--view", **view)
     check_parser.add_argument("--skip-gds", action="store_true", help="leave the GDS unread")
+    check_parser.add_argument("--period", nargs=3, action="append", default=[], metavar=("SDC", "CLOCK", "PS"),
+                              help="period that CLOCK must have in the SDC files named SDC_CORNER.sdc")
 
     bad_parser = commands.add_parser("bad", help="copy a folder and apply a bad case to the copy")
     bad_parser.add_argument("--dir", required=True)

@@ -46,8 +46,26 @@ proc read_csv {path} {
   return $rows
 }
 
+# clock periods that the release expects
+proc period_faults {} {
+  set faults {}
+  foreach {name expected} $::env(CLOCK_PERIODS) {
+    set clock [get_clocks -quiet $name]
+    if {$clock eq ""} {
+      lappend faults "no clock $name, which the release times at $expected ps"
+    } elseif {abs([get_property $clock period] - $expected) > 0.01} {
+      lappend faults "$name has a period of [format %g [get_property $clock period]] ps, not $expected ps"
+    }
+  }
+  return $faults
+}
+
 if {$side eq "flat"} {
   source [file join [file dirname [info script]] flat_open.tcl]
+  set faults [period_faults]
+  if {[llength $faults] > 0} {
+    error "unit check: [join $faults {, }]"
+  }
 
   # The port budgets count from the clock pin of the register that the
   # constraints take as the mean arrival of each clock. The parent is given
@@ -274,6 +292,10 @@ proc reference_arrival {clock side} {
   return [dict get $::reference $clock $side]
 }
 read_sdc $::env(PARENT_SDC)
+set faults [period_faults]
+if {[llength $faults] > 0} {
+  refuse [join $faults ", "]
+}
 
 # tolerance
 # A view that counted the clock port's driver into its arcs would read
