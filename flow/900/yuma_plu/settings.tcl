@@ -17,9 +17,9 @@ set link_budgets_timed 1
 lappend dont_use_cells BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
 
 # clock trunk
-# The grade's slice tree puts its registers 43 ps earlier than the port
-# block's at the slow corner and 5 ps later at the fast one (flat timing of
-# the grade with six stages). One stage of the delay chain is about 31 ps slow
-# and 16 ps fast, so five stages leave the port block 13 ps late slow and
-# 19 ps early fast.
+# The grade's slice tree puts its registers 45 ps earlier than the port
+# block's at the slow corner and 5 ps later at the fast one (flat timing with
+# six stages). One stage of the delay chain is about 31 ps slow and 16 ps
+# fast, and five stages leave the port block 12 ps late slow and 20 ps early
+# fast.
 set port_block_delay_stages 5
