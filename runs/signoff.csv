@@ -16,6 +16,23 @@ plu_slice,setup_slack_ns,0.035107
 plu_slice,synth_cells,17405
 plu_slice,timed_endpoints,11000
 plu_slice,wire_length_um,154713
+plu_slice_900,bench_acquire_grant_cycles,8
+plu_slice_900,bench_hot_bank_stall_pct,86.28
+plu_slice_900,bench_ops_per_cycle,4
+plu_slice_900,bench_random_ops_per_cycle,3.87
+plu_slice_900,bench_release_wake_cycles,10
+plu_slice_900,cell_area_um2,2680.58
+plu_slice_900,core_area_um2,10927.8
+plu_slice_900,die_area_um2,10927.8
+plu_slice_900,excepted_endpoints,0
+plu_slice_900,exceptions,4
+plu_slice_900,hold_slack_ns,0.013583
+plu_slice_900,period_ns,1.111
+plu_slice_900,power_mw,25.3793
+plu_slice_900,setup_slack_ns,0.053202
+plu_slice_900,synth_cells,17336
+plu_slice_900,timed_endpoints,11000
+plu_slice_900,wire_length_um,142259
 yuma_plu,bench_acquire_grant_cycles,8
 yuma_plu,bench_hot_bank_stall_pct,86.28
 yuma_plu,bench_ops_per_cycle,4
