@@ -51,6 +51,24 @@ yuma_plu,setup_slack_ns,0.066633
 yuma_plu,synth_cells,16033
 yuma_plu,timed_endpoints,14210
 yuma_plu,wire_length_um,367989
+yuma_plu_900,bench_acquire_grant_cycles,8
+yuma_plu_900,bench_hot_bank_stall_pct,86.28
+yuma_plu_900,bench_ops_per_cycle,4
+yuma_plu_900,bench_random_ops_per_cycle,3.87
+yuma_plu_900,bench_release_wake_cycles,10
+yuma_plu_900,cell_area_um2,3821.33
+yuma_plu_900,core_area_um2,109395
+yuma_plu_900,die_area_um2,109395
+yuma_plu_900,excepted_endpoints,28
+yuma_plu_900,exceptions,8
+yuma_plu_900,hold_slack_ns,0.007911
+yuma_plu_900,max_delays_ns,1.111
+yuma_plu_900,period_ns,1.111
+yuma_plu_900,power_mw,212.638
+yuma_plu_900,setup_slack_ns,0.010144
+yuma_plu_900,synth_cells,16109
+yuma_plu_900,timed_endpoints,14358
+yuma_plu_900,wire_length_um,326669
 yuma_plu_pool_short_events,bench_acquire_grant_cycles,8
 yuma_plu_pool_short_events,bench_hot_bank_stall_pct,86.28
 yuma_plu_pool_short_events,bench_ops_per_cycle,4
