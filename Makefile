@@ -140,6 +140,13 @@ doc/images/yuma_plu_eco.png: scripts/picture.tcl $(ECO_FINAL)/yuma_plu.def $(TOP
 		START_DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ IMAGE_VIEW=eco IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) \
 		$(PICTURE_RUN) > $(ECO_FINAL)/logs/picture.log 2>&1 || (tail $(ECO_FINAL)/logs/picture.log; exit 1)
 
+# a grade's top, drawn as release 1.0's small picture
+ifneq ($(GRADE),)
+doc/images/yuma_plu_$(GRADE).png: $(TOP_PICTURE_INPUTS)
+	mkdir -p $(@D)
+	$(call top_picture,top,$(SMALL_PICTURE_WIDTH),picture_small)
+endif
+
 .PHONY: pictures
 pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_layers.png \
 	doc/images/yuma_plu_small.png doc/images/yuma_plu_eco.png
