@@ -348,3 +348,73 @@ request link of ``u_slice0`` at the fast corner (+34 ps).
 
 The figures are refreshed with the flat timing and bus plan commands
 (``make flat-timing bus-plan``).
+
+
+Grade 900
+---------
+
+Grade 900 keeps release 1.0's slice outline, pins and placements, and leaves
+1,071 ps after the setup uncertainty at its 1.111 ns period. Its budgets give
+each slice its worst inside part of release 1.0 with 25 to 37 ps to spare,
+and the top the rest. The grade's top layout times the top side of every link
+against these figures at the slice pin (Yuma-PLU plan, Grade 900), so the
+outside part of each placement is held to the budget itself and not to what
+the slice's view leaves.
+
+============== ========= ============= ============= ============== =============
+Group          Budget    Worst outside Margin        Worst inside   Margin
+============== ========= ============= ============= ============== =============
+request        800 ps    726 ps        74 ps         201 ps         70 ps
+wake           760 ps    589 ps        171 ps        254 ps         57 ps
+wake credit    750 ps    626 ps        124 ps        235 ps         86 ps
+request credit 820 ps    373 ps        447 ps        183 ps         68 ps
+events         760 ps    582 ps        178 ps        240 ps         71 ps
+reset          600 ps    505 ps        95 ps         344 ps         127 ps
+============== ========= ============= ============= ============== =============
+
+Every budget holds in all eight placements with at least 57 ps on each side.
+The figures come from run g4, flat timing of the grade's routed views of both
+levels with their extracted parasitics at the slow corner in the functional
+mode, with the clocks of both built trees. The request link's top path grows
+by 1.22 ps a micron from 147 ps at the port block's edge, against 1.48 ps a
+micron from 238 ps in release 1.0, because the grade's top repeats its links
+with ``BUFx4`` and stronger cells only. The tables below give the worst of
+each group for each instance, in ps, in the same run.
+
+Outside parts:
+
+============ ======= ===== =========== ======= ====== =====
+Instance     Request Wake  Wake credit Request Events Reset
+                                       credit
+============ ======= ===== =========== ======= ====== =====
+``u_slice0`` 234     305   225         248     249    339
+``u_slice1`` 588     394   519         298     323    505
+``u_slice2`` 726     556   626         314     508    370
+``u_slice3`` 694     566   589         362     518    420
+``u_slice4`` 283     323   220         197     284    326
+``u_slice5`` 600     470   478         361     360    466
+``u_slice6`` 658     559   580         310     582    430
+``u_slice7`` 704     589   607         373     542    452
+budget       800     760   750         820     760    600
+============ ======= ===== =========== ======= ====== =====
+
+Inside parts:
+
+============ ======= ===== =========== ======= ====== =====
+Instance     Request Wake  Wake credit Request Events Reset
+                                       credit
+============ ======= ===== =========== ======= ====== =====
+``u_slice0`` 192     227   230         166     213    340
+``u_slice1`` 190     236   228         183     226    342
+``u_slice2`` 198     254   233         168     210    342
+``u_slice3`` 197     254   232         183     226    342
+``u_slice4`` 192     229   230         171     240    344
+``u_slice5`` 193     224   228         168     224    341
+``u_slice6`` 191     251   229         168     209    341
+``u_slice7`` 201     254   235         183     224    341
+1,071 less   271     311   321         251     311    471
+============ ======= ===== =========== ======= ====== =====
+
+At the fast corner the least hold slack of a link is +37.8 ps, on the request
+link of ``u_slice3``. The grade's figures are refreshed with ``make GRADE=900
+flat-timing bus-plan``.

@@ -269,3 +269,168 @@ the top's detailed routes. The SRAMs have a typical view only, derated by 10%
 each way, so paths through them remain estimates.
 The figures are refreshed with the flat timing and bus plan commands
 (``make flat-timing bus-plan``).
+
+
+Grade 900
+---------
+
+Grade 900 keeps release 1.0's floorplan, pins, stations and layers, so its
+buses run as described above. Its top repeats the links with ``BUFx4`` and
+stronger cells (Yuma-PLU plan, Grade 900), so the links have fewer repeaters
+than release 1.0's. The tables in this section are written by
+``scripts/bus_plan.py`` (``make GRADE=900 bus-plan``) from run g4's routed
+views and flat timing of both levels at 1.111 ns, and are copied here as
+written.
+
+Stations:
+
+====================  =========  ========  ==========  =====
+station               registers  x (um)    y (um)      level
+====================  =========  ========  ==========  =====
+skid buffer           424        1 to 17   34 to 199   top
+link register         296        13 to 28  34 to 191   top
+top wake buffer       832        2 to 28   84 to 156   top
+wake output register  100        1 to 12   111 to 179  top
+slice input register  37         1 to 2    4 to 62     slice
+slice wake register   27         75 to 86  7 to 20     slice
+====================  =========  ========  ==========  =====
+
+Link geometry, with the repeaters a bit, the longest wire between two cells,
+where the repeaters stand (cells by site) and each layer's share of the
+wire:
+
+========  ===========  ======  ====  =============  ===============  =================  =====================================================================================================  =============================================
+slice     group        orient  bits  distance (um)  repeaters a bit  longest wire (um)  repeater sites (cells)                                                                                 layers
+========  ===========  ======  ====  =============  ===============  =================  =====================================================================================================  =============================================
+u_slice0  evt          FS      4     47             5                46                 port block (20)                                                                                        M2 1%, M4 3%, M5 1%, M6 19%, M7 76%
+u_slice0  req          FS      37    40             1-2              37                 port block (66)                                                                                        M2 6%, M3 20%, M4 28%, M5 30%, M6 15%
+u_slice0  req_credit   FS      1     2              0                2                  none                                                                                                   M4 8%, M6 91%
+u_slice0  rst_n        FS      1     93             4                33                 clock channel (2), port block (2)                                                                      M2 3%, M3 5%, M4 47%, M5 2%, M6 41%, M7 2%
+u_slice0  wake         FS      27    30             0-8              29                 port block (132)                                                                                       M2 1%, M4 3%, M5 1%, M6 60%, M7 33%
+u_slice0  wake_credit  FS      1     39             2                36                 port block (2)                                                                                         M3 26%, M4 17%, M5 50%, M6 6%
+u_slice1  evt          FS      4     129            3-5              63                 channel 1 (3), clock channel (12)                                                                      M6 62%, M7 37%
+u_slice1  req          FS      37    157            4-9              112                channel 1 (48), clock channel (31), port block (159), south edge (2)                                   M2 5%, M3 8%, M4 7%, M5 12%, M6 60%, M7 8%
+u_slice1  req_credit   FS      1     119            3                58                 channel 1 (1), clock channel (2)                                                                       M6 59%, M7 41%
+u_slice1  rst_n        FS      1     208            6                51                 clock channel (5), port block (1)                                                                      M2 29%, M3 3%, M4 61%, M6 7%
+u_slice1  wake         FS      27    156            2-6              77                 channel 1 (24), clock channel (85), port block (2)                                                     M2 12%, M3 8%, M4 25%, M5 11%, M6 34%, M7 10%
+u_slice1  wake_credit  FS      1     132            8                52                 channel 1 (1), clock channel (3), port block (4)                                                       M2 13%, M3 5%, M4 28%, M5 17%, M6 24%, M7 13%
+u_slice2  evt          FS      4     268            7-8              115                channel 1 (8), channel 2 (9), clock channel (11), south edge (2)                                       M2 5%, M3 4%, M4 18%, M5 5%, M6 50%, M7 18%
+u_slice2  req          FS      37    278            7-14             122                channel 1 (74), channel 2 (42), clock channel (77), port block (183), south edge (2)                   M2 8%, M3 5%, M4 8%, M5 6%, M6 59%, M7 14%
+u_slice2  req_credit   FS      1     235            5                110                channel 1 (3), channel 2 (2)                                                                           M6 98%
+u_slice2  rst_n        FS      1     323            5                75                 clock channel (4), port block (1)                                                                      M2 11%, M3 2%, M4 10%, M6 74%, M7 2%
+u_slice2  wake         FS      27    278            4-8              106                channel 1 (10), clock channel (151), port block (1)                                                    M2 13%, M3 4%, M4 33%, M5 3%, M6 38%, M7 9%
+u_slice2  wake_credit  FS      1     267            8                63                 clock channel (4), port block (4)                                                                      M2 22%, M3 4%, M4 9%, M5 9%, M6 47%, M7 9%
+u_slice3  evt          FS      4     401            5-9              139                channel 1 (6), channel 2 (9), channel 3 (1), clock channel (9), south edge (6)                         M2 3%, M3 1%, M4 5%, M5 3%, M6 67%, M7 21%
+u_slice3  req          FS      37    388            8-12             114                channel 1 (10), channel 2 (13), channel 3 (3), clock channel (174), port block (121), south edge (42)  M2 12%, M3 3%, M4 27%, M5 2%, M6 43%, M7 13%
+u_slice3  req_credit   FS      1     352            6                116                channel 1 (3), channel 2 (3)                                                                           M6 99%
+u_slice3  rst_n        FS      1     445            7                111                clock channel (4), port block (3)                                                                      M2 6%, M4 54%, M5 3%, M6 35%
+u_slice3  wake         FS      27    385            5-10             134                channel 1 (13), channel 2 (23), channel 3 (2), clock channel (137)                                     M2 12%, M3 3%, M4 14%, M5 3%, M6 61%, M7 8%
+u_slice3  wake_credit  FS      1     379            11               67                 clock channel (8), port block (3)                                                                      M2 9%, M3 4%, M4 40%, M5 4%, M6 34%, M7 9%
+u_slice4  evt          N       4     136            4-5              98                 clock channel (6), port block (11)                                                                     M2 1%, M3 2%, M4 2%, M5 15%, M6 18%, M7 62%
+u_slice4  req          N       37    64             1-3              61                 port block (69)                                                                                        M2 3%, M3 20%, M4 3%, M5 50%, M6 7%, M7 18%
+u_slice4  req_credit   N       1     3              0                3                  none                                                                                                   M4 19%, M6 73%, M7 7%
+u_slice4  rst_n        N       1     91             3                53                 clock channel (2), port block (1)                                                                      M2 4%, M3 6%, M4 35%, M5 2%, M6 51%, M7 2%
+u_slice4  wake         N       27    17             4-8              17                 port block (112)                                                                                       M2 1%, M4 3%, M5 1%, M6 49%, M7 44%
+u_slice4  wake_credit  N       1     24             2                17                 port block (2)                                                                                         M2 3%, M3 13%, M4 30%, M5 40%, M6 14%
+u_slice5  evt          N       4     242            4-6              84                 clock channel (17), port block (2)                                                                     M2 3%, M3 2%, M4 2%, M5 1%, M6 54%, M7 37%
+u_slice5  req          N       37    148            4-8              114                channel 1 (35), clock channel (64), port block (140)                                                   M2 9%, M3 7%, M4 12%, M5 8%, M6 49%, M7 14%
+u_slice5  req_credit   N       1     119            5                60                 channel 1 (1), clock channel (4)                                                                       M6 57%, M7 42%
+u_slice5  rst_n        N       1     205            6                61                 clock channel (4), port block (2)                                                                      M2 45%, M3 4%, M4 36%, M6 15%
+u_slice5  wake         N       27    140            2-6              76                 channel 1 (29), clock channel (95)                                                                     M2 11%, M3 7%, M4 36%, M5 11%, M6 24%, M7 12%
+u_slice5  wake_credit  N       1     140            7                71                 channel 1 (1), clock channel (2), port block (4)                                                       M2 5%, M3 7%, M4 7%, M5 12%, M6 55%, M7 14%
+u_slice6  evt          N       4     358            5-9              108                channel 1 (3), channel 2 (4), clock channel (24)                                                       M2 15%, M3 5%, M4 17%, M5 6%, M6 38%, M7 20%
+u_slice6  req          N       37    297            7-13             121                channel 1 (92), channel 2 (47), clock channel (27), port block (176)                                   M2 5%, M3 4%, M4 6%, M5 8%, M6 71%, M7 7%
+u_slice6  req_credit   N       1     235            5                110                channel 1 (3), channel 2 (2)                                                                           M6 99%
+u_slice6  rst_n        N       1     321            7                62                 clock channel (5), port block (2)                                                                      M2 13%, M3 2%, M4 45%, M6 37%, M7 1%
+u_slice6  wake         N       27    265            3-8              104                channel 1 (10), clock channel (151), port block (1)                                                    M2 11%, M3 4%, M4 32%, M5 4%, M6 39%, M7 10%
+u_slice6  wake_credit  N       1     252            11               107                channel 1 (4), channel 2 (2), port block (5)                                                           M2 6%, M3 6%, M4 6%, M6 78%, M7 3%
+u_slice7  evt          N       4     470            7-10             116                channel 1 (5), channel 2 (7), channel 3 (2), clock channel (20)                                        M2 7%, M3 3%, M4 15%, M5 2%, M6 49%, M7 24%
+u_slice7  req          N       37    389            9-13             117                channel 1 (19), channel 2 (17), channel 3 (6), clock channel (212), port block (135)                   M2 13%, M3 3%, M4 24%, M5 5%, M6 43%, M7 12%
+u_slice7  req_credit   N       1     351            6                116                channel 1 (3), channel 2 (3)                                                                           M6 99%
+u_slice7  rst_n        N       1     463            8                67                 channel 1 (1), clock channel (5), port block (2)                                                       M2 9%, M3 2%, M4 22%, M5 2%, M6 60%, M7 5%
+u_slice7  wake         N       27    372            4-11             133                channel 1 (15), channel 2 (21), clock channel (137), port block (1)                                    M2 7%, M3 2%, M4 16%, M5 3%, M6 63%, M7 9%
+u_slice7  wake_credit  N       1     367            9                85                 clock channel (6), port block (3)                                                                      M2 19%, M3 2%, M4 25%, M5 4%, M6 43%, M7 8%
+========  ===========  ======  ====  =============  ===============  =================  =====================================================================================================  =============================================
+
+Feedthroughs: none.
+
+Flat slack by bus, the worst of both modes at both corners (setup / hold,
+ps):
+
+================  ===================  ============================  =======================  =======
+bus               port to skid buffer  skid buffer to link register  request link and credit  bus
+================  ===================  ============================  =======================  =======
+req0 to u_slice0  29 / 34              165 / 139                     656 / 38                 29 / 34
+req0 to u_slice1  29 / 34              185 / 102                     315 / 106                29 / 34
+req0 to u_slice2  29 / 34              166 / 142                     187 / 165                29 / 34
+req0 to u_slice3  29 / 34              136 / 143                     187 / 185                29 / 34
+req0 to u_slice4  29 / 34              213 / 70                      619 / 39                 29 / 34
+req0 to u_slice5  29 / 34              177 / 85                      282 / 100                29 / 34
+req0 to u_slice6  29 / 34              168 / 70                      234 / 162                29 / 34
+req0 to u_slice7  29 / 34              199 / 80                      200 / 203                29 / 34
+req1 to u_slice0  31 / 32              155 / 100                     656 / 38                 31 / 32
+req1 to u_slice1  31 / 32              180 / 109                     315 / 106                31 / 32
+req1 to u_slice2  31 / 32              164 / 113                     187 / 165                31 / 32
+req1 to u_slice3  31 / 32              146 / 92                      187 / 185                31 / 32
+req1 to u_slice4  31 / 32              222 / 86                      619 / 39                 31 / 32
+req1 to u_slice5  31 / 32              207 / 80                      282 / 100                31 / 32
+req1 to u_slice6  31 / 32              181 / 82                      234 / 162                31 / 32
+req1 to u_slice7  31 / 32              226 / 82                      200 / 203                31 / 32
+req2 to u_slice0  27 / 34              164 / 64                      656 / 38                 27 / 34
+req2 to u_slice1  27 / 34              177 / 65                      315 / 106                27 / 34
+req2 to u_slice2  27 / 34              192 / 61                      187 / 165                27 / 34
+req2 to u_slice3  27 / 34              164 / 79                      187 / 185                27 / 34
+req2 to u_slice4  27 / 34              206 / 164                     619 / 39                 27 / 34
+req2 to u_slice5  27 / 34              184 / 134                     282 / 100                27 / 34
+req2 to u_slice6  27 / 34              165 / 156                     234 / 162                27 / 34
+req2 to u_slice7  27 / 34              189 / 153                     200 / 203                27 / 34
+req3 to u_slice0  27 / 11              183 / 65                      656 / 38                 27 / 11
+req3 to u_slice1  27 / 11              198 / 74                      315 / 106                27 / 11
+req3 to u_slice2  27 / 11              204 / 69                      187 / 165                27 / 11
+req3 to u_slice3  27 / 11              150 / 73                      187 / 185                27 / 11
+req3 to u_slice4  27 / 11              183 / 153                     619 / 39                 27 / 11
+req3 to u_slice5  27 / 11              184 / 105                     282 / 100                27 / 11
+req3 to u_slice6  27 / 11              154 / 144                     234 / 162                27 / 11
+req3 to u_slice7  27 / 11              200 / 121                     200 / 203                27 / 11
+================  ===================  ============================  =======================  =======
+
+=================  ====================  ==============================  =======================  ========
+bus                wake link and credit  wake buffer to output register  output register to port  bus
+=================  ====================  ==============================  =======================  ========
+u_slice0 to wake0  549 / 66              88 / 84                         100 / 35                 88 / 35
+u_slice1 to wake0  324 / 138             94 / 79                         100 / 35                 94 / 35
+u_slice2 to wake0  212 / 207             86 / 67                         100 / 35                 86 / 35
+u_slice3 to wake0  250 / 204             105 / 76                        100 / 35                 100 / 35
+u_slice4 to wake0  538 / 63              86 / 69                         100 / 35                 86 / 35
+u_slice5 to wake0  365 / 144             92 / 65                         100 / 35                 92 / 35
+u_slice6 to wake0  262 / 207             93 / 22                         100 / 35                 93 / 22
+u_slice7 to wake0  229 / 202             104 / 66                        100 / 35                 100 / 35
+u_slice0 to wake1  549 / 66              62 / 84                         104 / 41                 62 / 41
+u_slice1 to wake1  324 / 138             83 / 90                         104 / 41                 83 / 41
+u_slice2 to wake1  212 / 207             80 / 70                         104 / 41                 80 / 41
+u_slice3 to wake1  250 / 204             97 / 72                         104 / 41                 97 / 41
+u_slice4 to wake1  538 / 63              72 / 73                         104 / 41                 72 / 41
+u_slice5 to wake1  365 / 144             76 / 69                         104 / 41                 76 / 41
+u_slice6 to wake1  262 / 207             70 / 63                         104 / 41                 70 / 41
+u_slice7 to wake1  229 / 202             92 / 70                         104 / 41                 92 / 41
+u_slice0 to wake2  549 / 66              84 / 87                         102 / 41                 84 / 41
+u_slice1 to wake2  324 / 138             90 / 86                         102 / 41                 90 / 41
+u_slice2 to wake2  212 / 207             77 / 74                         102 / 41                 77 / 41
+u_slice3 to wake2  250 / 204             101 / 75                        102 / 41                 101 / 41
+u_slice4 to wake2  538 / 63              80 / 77                         102 / 41                 80 / 41
+u_slice5 to wake2  365 / 144             73 / 69                         102 / 41                 73 / 41
+u_slice6 to wake2  262 / 207             96 / 66                         102 / 41                 96 / 41
+u_slice7 to wake2  229 / 202             83 / 64                         102 / 41                 83 / 41
+u_slice0 to wake3  549 / 66              128 / 88                        107 / 39                 107 / 39
+u_slice1 to wake3  324 / 138             121 / 85                        107 / 39                 107 / 39
+u_slice2 to wake3  212 / 207             122 / 20                        107 / 39                 107 / 20
+u_slice3 to wake3  250 / 204             114 / 76                        107 / 39                 107 / 39
+u_slice4 to wake3  538 / 63              97 / 71                         107 / 39                 97 / 39
+u_slice5 to wake3  365 / 144             106 / 67                        107 / 39                 106 / 39
+u_slice6 to wake3  262 / 207             119 / 74                        107 / 39                 107 / 39
+u_slice7 to wake3  229 / 202             145 / 69                        107 / 39                 107 / 39
+=================  ====================  ==============================  =======================  ========
+
+Every bus meets setup and hold. The least setup slack is 27 ps, on the
+request input step of port 2 and 3 (port to skid buffer), and the least hold
+slack 11 ps, on the same step of port 3.

@@ -281,3 +281,82 @@ The review recomputed the ECO's budgets and found no fault: 37 flops, two
 logic stages of about 0.5 ns against about 1.15 ns, hold of three or more
 stages, about 50 um2 of new cells against the room at the port block's south
 end, 36 chains, and negligible added power.
+
+
+Grade 900
+---------
+
+The plan for grade 900 was reviewed in the same way against the requirements
+and the released project's documents and run records, hunting failures in
+operation, at limits and mode changes, and against the budgets at 1.111 ns.
+The plan was fixed before the grade's files were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The period, the slice's link budgets and the reset bound are written
+       in release 1.0's constraint files, and the plan's levers live in
+       release 1.0's scripts and build folders. A top SDC at 1,111 ps would
+       rebuild release 1.0's top differently, and the ECO's start check
+       would then stop ``make signoff`` before release 1.1.
+     - serious
+     - The grade has its own constraints, settings, pin tables, design files,
+       configurations and build folder. A shared script reads the grade's
+       values from variables that release 1.0 leaves unset.
+     - ``make signoff`` from a clean checkout, in which the ECO's start check
+       passes and release 1.1's routed views equal run r13's byte for byte
+       (run r14)
+   * - G2
+     - The hand-off as for release 1.1 takes release 1.0's slice views and
+       writes every SDC at 1,250 and 2,500 ps. The read-back uses the same
+       SDCs and passes, so the grade would ship 0.8 GHz views unflagged.
+     - serious
+     - ``make handoff RELEASE=1.2`` builds the folder from the grade's own
+       slice and top, every SDC at 1.111 and 2.222 ns, and the read-backs
+       check each SDC's clock periods against the release's.
+     - ``make handoff RELEASE=1.2`` with the bad case
+       ``tests/cases/handoff/900/top_period_other_release.case``, a top SDC
+       at 1.25 ns that the read-back rejects
+   * - G3
+     - The top's repair stops once each link meets through the slice's
+       abstract. One placement's short inside part then lets its outside
+       part grow past the budget that another placement's long inside part
+       allows, so no single budget fits all eight.
+     - serious
+     - The top's layout times the top side of every link against the
+       slice's budget at the slice pin (plan, Grade 900, Links).
+     - the grade's budget tables from flat timing of the routed views, every
+       group holding in all eight placements (Yuma-PLU slice port budgets,
+       grade 900)
+   * - G4
+     - The budget table left out release 1.1's worst path, the counter carry
+       (about -95 ps in sign-off and -117 ps flat at 1.111 ns). A pipelining
+       patch would change which bank cycles a clear drops, which the bench
+       can't see, so passing the bench would accept it.
+     - serious
+     - The carry path is in the budget table. A patch of the grade's RTL must
+       be proved equal to release 1.1's RTL with registers matched, and
+       retiming or added stations are not made.
+     - flat timing of the grade (+307.7 ps, run g4) and the sign-off of both
+       levels; no RTL patch was needed
+   * - g1
+     - ``axi_phase`` keeps its 750 ps outside, which leaves 321 ps inside,
+       about -8 ps on run r7's layout. The resets were bounded to 1,250 ps,
+       longer than the grade's period.
+     - minor
+     - ``axi_phase`` is in the budget table, measured first and kept beside
+       its pin. The resets are bounded to 1,111 ps.
+     - flat timing of the grade (+18.8 ps, run g4), the grade's constraints
+       and the integration notes
+
+The review recomputed the grade's budgets and found no fault: the 1,071 ps
+cycle, the link windows of release 1.0's layout at 1.111 ns (-51, 5, 27, 28,
+50 and 120 ps), the request port steps, the wake outputs, 1,097 ps for the
+AXI ports and the scaled SRAM power.

@@ -20,9 +20,10 @@ package.
 Top-level ports
 ---------------
 
-The main clock ``clk`` has a period of 1.25 ns. The AXI clock ``axi_clk`` is
-made inside the unit (see `Clocks`_) and is not a port. Request and wake ports
-are numbered by core, and ``N`` stands for 0 to 3.
+The main clock ``clk`` has a period of 1.25 ns in releases 1.0 and 1.1, and of
+1.111 ns in release 1.2, whose ports and behaviour are release 1.1's. The AXI
+clock ``axi_clk`` is made inside the unit (see `Clocks`_) and is not a port.
+Request and wake ports are numbered by core, and ``N`` stands for 0 to 3.
 
 .. list-table::
    :header-rows: 1

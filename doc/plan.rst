@@ -662,3 +662,148 @@ cells resized     old cells are not repaired        0
 cells moved       old cells are locked              0
 nets rerouted     2 x the cells added               1,740
 ================= ================================= ===========
+
+Grade 900
+---------
+
+Grade 900 is a second speed grade of release 1.1 for clusters that run the
+graphics clock at 900 MHz. It is release 1.1's RTL, cycle for cycle, built
+again at both levels from synthesis with a 1.111 ns ``clk`` and a 2.222 ns
+``axi_clk``, and it is released as release 1.2. Every other target keeps its
+absolute value: the uncertainties, the derates, the port delays of the cores
+and of the AXI slave, the clock insertion and skew limits, the SLVT share,
+the IR drop, the latencies and the outline. The SRAMs' power is scaled with
+the clock.
+
+What is kept
+~~~~~~~~~~~~
+
+The grade drops into the cluster floorplan in place of release 1.0 or 1.1,
+so the chip sees the same block.
+
+============================== ============================================
+Item                           How it is kept
+============================== ============================================
+top outline, pins, pin order,  pins placed from a table of release 1.0's
+pin layers                     routed top (``make grade-pins``); the frozen
+                               check of the grade's top configuration
+slice outline and pins         the same, from release 1.0's routed slice
+slice placements, channels,    release 1.0's top floorplan script
+power grid, bumps
+36 scan chains, their pins     release 1.0's scan scripts
+clock entry, trunk             release 1.0's scripts, one delay stage fewer
+latencies, register map        release 1.1's RTL, unchanged
+============================== ============================================
+
+The grade's own files are the constraints in ``constraints/900/``, the layout
+settings in ``flow/900/``, the design files ``designs/plu_slice_900.json`` and
+``designs/yuma_plu_900.json`` and the configurations
+``signoff/plu_slice_900.toml`` and ``signoff/yuma_plu_900.toml``. It builds
+under ``build/900/`` with ``make GRADE=900``. A script that the grade shares
+with release 1.0 reads the grade's value from a variable that release 1.0
+leaves unset, so that release 1.0's layouts and release 1.1's ECO rebuild byte
+for byte.
+
+Budget at 1.111 ns
+~~~~~~~~~~~~~~~~~~
+
+The cycle left after the setup uncertainty falls from 1,210 to 1,071 ps. The
+table gives the flat slack of each class of path on release 1.1's routed
+views timed at the grade's period (run g0), and on the grade's own layout
+(run g4).
+
+======================================= ========== ========== ==================================
+Path                                    Run g0     Run g4     Lever
+======================================= ========== ========== ==================================
+slice input queue, issue select         -107.6 ps  +43.7 ps   synthesis at 1.111 ns
+update loop, SRAM inputs                -106.5 ps  +52.6 ps   synthesis at 1.111 ns
+request input step, pin to skid buffer  -78.6 ps   +27.0 ps   synthesis, clocks balanced
+request link window                     -51 ps     +144 ps    strong repeaters, link budgets
+wake credit link window                 +5 ps      +210 ps    as the request link
+wake outputs                            +84.4 ps   +100.3 ps
+counter carry (``POOL_SHORT_EVENTS``)   -116.5 ps  +307.7 ps  synthesis at 1.111 ns
+``axi_phase`` to its compare            -16.0 ps   +18.8 ps   synthesis, register beside the pin
+AXI inputs on ``axi_clk``               +406.8 ps  +380.2 ps
+resets, bounded to 1,111 ps             +984.3 ps  +981.6 ps
+======================================= ========== ========== ==================================
+
+A link window is the cycle less the worst outside part and the worst inside
+part over the eight placements (Yuma-PLU slice port budgets). No class needed
+an RTL change, so the grade has no RTL patch. Release 1.1's counter carry
+path, a 32-bit saturating increment in one cycle, became an adder of faster
+cells in the grade's synthesis. A pipelined count would change which bank
+cycles a clear drops, which the bench can't see, so it was ruled out.
+
+Links
+~~~~~
+
+In release 1.0 the top's repair built each link from ``BUFx2`` and ``BUFx3``
+repeaters about 18 um apart, at about 47 ps a stage, and the request link's
+top path grew by 1.48 ps a micron (run r9). The grade bars those two cells at
+the top. The repair then picks ``BUFx4`` and stronger cells, set further
+apart in the channels, and the request link's top path grows by 1.22 ps a
+micron, from 147 ps at the port block's edge (run g4). The links keep release
+1.0's layers (M6 and M7 over the slices) and routing rules. The link
+registers stand in the port block and the slice input registers within 2 um
+of the slice pins, as in release 1.0 (Yuma-PLU bus plan, Grade 900).
+
+The top's layout reads its functional constraints with
+``link_budgets_timed`` set. Each link pin of each slice is then timed against
+the slice's budget in place of the slice's view, by an output delay (a slice
+input) or an input delay (a slice output) at the pin, counted from the mean
+arrival of the top's registers. The repair therefore holds the outside part
+of every placement within the one budget that the slice was built to.
+Sign-off and flat timing time the whole link through the slice.
+
+====================== ================= ========= ================
+Group                  Budget (outside)  Inside    Top's constraint
+====================== ================= ========= ================
+request                800 ps            271 ps    output delay 271 ps
+wake                   760 ps            311 ps    input delay 311 ps
+wake credit            750 ps            321 ps    output delay 321 ps
+request credit         820 ps            251 ps    input delay 251 ps
+events                 760 ps            311 ps    input delay 311 ps
+reset                  600 ps            471 ps    output delay 471 ps
+====================== ================= ========= ================
+
+The budgets leave each slice its worst inside part of release 1.0 with 25 to
+37 ps to spare, and give the top the rest. Run g4's margins are in the
+Yuma-PLU slice port budgets, grade 900.
+
+Clock
+~~~~~
+
+With release 1.0's pins, the grade's slice tree grew to eight levels and
+put the slices 56 ps behind the port block (run g2). The grade's slice aims
+its clock leaves at a slew of 45 ps, under the 60 ps that sign-off allows, so
+that each leaf takes its 20 sinks and the tree has five levels. The slices'
+registers then come 45 ps earlier at the slow corner, and the port block's
+delay chain has five stages in place of six.
+
+Vt
+~~
+
+Synthesis picks SLVT cells on its own where a path needs them, and the
+layout's repair may size into SLVT. Flops and clock buffers stay RVT. The
+synthesized slice has 10.2% SLVT cells and the top 6.1%. After repair the
+routed slice has 14.20% and the routed top 5.33%, 12.86% of the unit's
+180,835 cells against the limit of 25% (run g4).
+
+Hold at the request inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request inputs reach the hash through the port buffer, and the spare
+entry's register through one AO32 after it. Hold at the fast corner is
+mended by buffers on the spare entry's own input after the AO32, not on the
+stem that it shares with the hash, so the hash keeps its setup. In run g4
+the request input step has +27.0 ps of setup at the slow corner and
++29.2 ps of hold at the fast corner.
+
+``axi_phase``
+~~~~~~~~~~~~~
+
+``axi_phase`` keeps its 750 ps outside, which leaves 321 ps inside at
+1.111 ns. Its three registers (``phase_last``, ``toggle``, ``phase_mismatch``) stand
+within 6 um of the pin, and no
+register is added on the way, since that would move the AXI edges. It is the
+grade's worst functional path in flat timing, +18.8 ps at the slow corner.

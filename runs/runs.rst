@@ -308,3 +308,69 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 184,923 cells with the ECO's top
      - `Release 1.1 <r13_release_1_1.rst>`_
+   * - g0
+     - grade constraints of ad2b437 on run r13's views
+     - both, grade 900
+     - flat timing of release 1.1's routed views at 1.111 ns
+     - -116.5 flat (counter carry)
+     - -342,863
+     - +11.7 flat
+     - 0
+     - 0
+     - 184,923 cells (release 1.1)
+     - `Grade 900 <g1_grade_900.rst>`_
+   * - g1
+     - ad2b437 without the pin tables
+     - both, grade 900
+     - synthesis to GDS of both levels, flat timing, slice sign-off
+     - +16.7 flat, +42.4 slice
+     - 0
+     - +9.2 flat
+     - 0
+     - 0
+     - see record
+     - `Grade 900 <g1_grade_900.rst>`_
+   * - g2
+     - ad2b437
+     - both, grade 900
+     - synthesis to GDS of both levels, flat timing
+     - -36.5 flat (request input step)
+     - -1,282
+     - -19.3 flat (request link)
+     - 0
+     - 0
+     - see record
+     - `Grade 900 <g1_grade_900.rst>`_
+   * - g3
+     - 5385923 with six delay stages
+     - both, grade 900
+     - synthesis to GDS of both levels, flat timing
+     - -3.0 flat (scan outputs, func)
+     - -8.5
+     - -3.8 flat (slow corner)
+     - 0
+     - 0
+     - see record
+     - `Grade 900 <g1_grade_900.rst>`_
+   * - g4
+     - 5385923
+     - both, grade 900
+     - synthesis to GDS of both levels, flat timing, sign-off of both levels, own checks
+     - +18.8 flat
+     - 0
+     - +8.2 flat
+     - 0
+     - 0
+     - see record
+     - `Grade 900 <g1_grade_900.rst>`_
+   * - r14
+     - 91511cd, release 1.2
+     - both, ECO, grade 900
+     - make signoff: release 1.0's levels, the ECO and both levels of grade 900, five sign-off runs, own checks on three tops; release runs on all five configurations; make handoff for releases 1.2, 1.1 and 1.0
+     - +10.1 grade top, +53.2 grade slice, +18.8 flat (grade); releases 1.0 and 1.1 as r12
+     - 0
+     - +7.9 grade top, +13.6 grade slice, +8.2 flat (grade)
+     - 0
+     - 0
+     - 180,835 cells (grade 900)
+     - `Release 1.2 <r14_release_1_2.rst>`_
