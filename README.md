@@ -22,7 +22,7 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.2 is grade 900, a second speed grade of release 1.1 for clusters
+Release 1.2 is commit 2299203, and it is signed off. It is grade 900, a second speed grade of release 1.1 for clusters
 that run the graphics clock at 900 MHz: release 1.1's RTL, cycle for cycle,
 built again at both levels from synthesis with a 1.111 ns main clock, in
 release 1.0's outline, pins, pin order, slice placements, power grid and scan
