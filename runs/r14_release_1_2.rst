@@ -1,16 +1,16 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 2299203, which differs from run r14's commit 91511cd
-in the documents, the run records, the grade's picture, the recorded figures
-and one bad case of the unit's LEF check. It is grade 900, release 1.1's design built again at both levels for
-a 1.111 ns main clock (Yuma-PLU plan, Grade 900). Run r14 ran ``make
-signoff`` from a clean checkout of commit 91511cd, beside the locked limits,
-with the router at eight threads. It rebuilt release 1.0's two levels,
-release 1.1's ECO and both levels of the grade, ran the sign-off command on
-all five configurations and the project's own checks on the three tops, and
-passed in 1 hour 57 minutes of wall time, part of it beside the release runs
-of release 1.0 and 1.1.
+Release 1.2 is commit 2299203, which differs from run r14's commit 91511cd in
+the documents, the run records, the grade's picture, the recorded figures and
+one bad case of the unit's LEF check. It is grade 900, release 1.1's design
+built again at both levels for a 1.111 ns main clock (Yuma-PLU plan, Grade
+900). Run r14 ran ``make signoff`` from a clean checkout of commit 91511cd,
+beside the locked limits, with the router at eight threads. It rebuilt release
+1.0's two levels, release 1.1's ECO and both levels of the grade, ran the
+sign-off command on all five configurations and the project's own checks on
+the three tops, and passed in 1 hour 57 minutes of wall time, part of it
+beside the release runs of release 1.0 and 1.1.
 
 .. code-block:: text
 

@@ -22,22 +22,23 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.2 is commit 2299203, and it is signed off. It is grade 900, a second speed grade of release 1.1 for clusters
-that run the graphics clock at 900 MHz: release 1.1's RTL, cycle for cycle,
-built again at both levels from synthesis with a 1.111 ns main clock, in
-release 1.0's outline, pins, pin order, slice placements, power grid and scan
-chains (see the Yuma-PLU plan, Grade 900). It builds with `make GRADE=900` in
-`build/900`, from its own constraints (`constraints/900/`), layout settings
-and pin tables (`flow/900/`), design files and configurations
-(`signoff/plu_slice_900.toml`, `signoff/yuma_plu_900.toml`). The top's layout
-times the top side of each slice link against the slice's budget, so every
-budget holds in all eight placements. In run r14 (`runs/r14_release_1_2.rst`)
-`make signoff` rebuilt releases 1.0 and 1.1 and the grade from a clean
-checkout and gave SIGNOFF PASS on all five configurations, with every
-project check passing on the three tops; releases 1.0's and 1.1's routed views
-came out byte for byte as before. The sign-off command's release runs passed
-on all five configurations, and `make handoff RELEASE=1.2` built release
-1.2's hand-off folder. The closure of the grade is recorded in
+Release 1.2 is commit 2299203, and it is signed off. It is grade 900, a second
+speed grade of release 1.1 for clusters that run the graphics clock at 900
+MHz: release 1.1's RTL, cycle for cycle, built again at both levels from
+synthesis with a 1.111 ns main clock, in release 1.0's outline, pins, pin
+order, slice placements, power grid and scan chains (see the Yuma-PLU plan,
+Grade 900). It builds with `make GRADE=900` in `build/900`, from its own
+constraints (`constraints/900/`), layout settings and pin tables
+(`flow/900/`), design files and configurations (`signoff/plu_slice_900.toml`,
+`signoff/yuma_plu_900.toml`). The top's layout times the top side of each
+slice link against the slice's budget, so every budget holds in all eight
+placements. In run r14 (`runs/r14_release_1_2.rst`) `make signoff` rebuilt
+releases 1.0 and 1.1 and the grade from a clean checkout and gave SIGNOFF PASS
+on all five configurations, with every project check passing on the three
+tops. The routed views of releases 1.0 and 1.1 came out byte for byte as
+before, but for the dates that a merged GDS holds. The sign-off command's
+release runs passed on all five configurations, and `make handoff RELEASE=1.2`
+built release 1.2's hand-off folder. The closure of the grade is recorded in
 `runs/g1_grade_900.rst`.
 
 ![Routed top of grade 900, drawn as the picture above](doc/images/yuma_plu_900.png)
