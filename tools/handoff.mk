@@ -1,6 +1,7 @@
 # hand-off folder: every view that chip integration takes, with its manifest
 # The release's views and folders are chosen in timing.mk. The slices' views
-# are release 1.0's in releases 1.0 and 1.1, and the grade's own in release 1.2.
+# are release 1.0's in releases 1.0 and 1.1, and the variant's own in releases
+# 1.2 and 1.3.
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)_work
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
@@ -19,7 +20,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
-sdc_inputs_plu_slice = flow/common/write_sdc.tcl flow/common/open.tcl $(if $(GRADE),$(FLOW_DIR)/common/open.tcl)
+sdc_inputs_plu_slice = flow/common/write_sdc.tcl flow/common/open.tcl $(if $(VARIANT),$(VARIANT_SCRIPTS))
 sdc_inputs_yuma_plu = flow/yuma_plu/write_sdc.tcl scripts/flat_open.tcl
 sdc_views_plu_slice = $(SLICE_FINAL)/plu_slice.def
 sdc_views_yuma_plu = $(SLICE_FINAL)/plu_slice.def $(RELEASE_TOP_FINAL)/yuma_plu.def
@@ -49,8 +50,8 @@ $(HANDOFF_WORK)/yuma_plu.v: $(RELEASE_TOP_FINAL)/yuma_plu.v $(SLICE_FINAL)/plu_s
 # each. Scan is held off as in equiv-plu_slice, and scan_out leaves both sides.
 # Releases 1.1 and 1.2 are proved against the patched RTL. Release 1.1's top
 # holds release 1.0's gates and the new cones of the patched synthesis, so
-# both syntheses give hints. Release 1.2 synthesized the patched RTL afresh,
-# so its own synthesis gives them.
+# both syntheses give hints. Releases 1.2 and 1.3 synthesized the patched RTL
+# afresh, so their own synthesis gives them.
 HANDOFF_EQUIV_DIR = $(shell readlink -f $(BUILD))/$(HANDOFF_NAME)_work/equiv
 ifeq ($(RELEASE),1.0)
 handoff_equiv_rtl_plu_slice = $(SLICE_RTL_FILES)
@@ -60,7 +61,7 @@ HANDOFF_EQUIV_INPUTS := $(BUILD)/yuma_plu/synth/yuma_plu.v
 else
 handoff_equiv_rtl_plu_slice = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))
 handoff_equiv_rtl_yuma_plu = $(ECO_RTL_FILES)
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 handoff_equiv_hints_yuma_plu = $(BUILD)/yuma_plu/synth
 HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(BUILD)/yuma_plu/synth/yuma_plu.v
 else
@@ -130,7 +131,10 @@ HANDOFF_VIEWS = \
 		$(call handoff_view,plu_slice_$(corner).lib,plu_slice,abstract-plu_slice,$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)) \
 	$(call handoff_view,budgets.rst,plu_slice,doc,doc/budgets.rst) \
 	$(call handoff_view,bus_plan.rst,yuma_plu,doc,doc/bus_plan.rst) \
-	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(RELEASE_FLAT_DIR)/bus_plan.txt)
+	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(RELEASE_FLAT_DIR)/bus_plan.txt) \
+	$(if $(filter 1.3,$(RELEASE)),\
+		$(call handoff_view,plu_slice.spares.csv,plu_slice,final-plu_slice,$(SLICE_FINAL)/plu_slice.spares.csv) \
+		$(call handoff_view,yuma_plu.spares.csv,yuma_plu,final-yuma_plu,$(TOP_FINAL)/yuma_plu.spares.csv))
 
 # clock periods that every SDC of the folder must give, by level and mode
 # A longer period than the release's only adds slack, so the folder's flat

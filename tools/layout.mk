@@ -25,13 +25,13 @@ TOP_ENV = $(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" \
 
 # the checks that end the flow through global placement with an error
 CHECKED_RUN = --run-record $(@D)/logs/$(basename $(@F)).json --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW))
-# A grade's top times each link's top side against the slice's budget by an
+# A variant's top times each link's top side against the slice's budget by an
 # input or output delay at the slice pin, which takes over that pin's check in
 # the slice's view, as the router's warning STA-3442 says.
-LAYOUT_ALLOW ?= $(if $(GRADE),STA-3442)
+LAYOUT_ALLOW ?= $(if $(VARIANT),STA-3442)
 
 SLICE_SCRIPTS := flow/common/open.tcl flow/plu_slice/settings.tcl \
-	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/plu_slice/settings.tcl $(FLOW_DIR)/plu_slice/pins.tcl)
+	$(if $(VARIANT),$(VARIANT_SCRIPTS) $(FLOW_DIR)/plu_slice/settings.tcl $(PIN_TABLE_DIR)/plu_slice/pins.tcl)
 
 # slice
 $(SLICE_PLACE)/2_floorplan.odb: $(call content,flow/plu_slice/floorplan.tcl tools/hooks/check.tcl $(SLICE_SCRIPTS) $(SLICE_SDC) constraints/environment.sdc) $(SLICE_NETLIST)
@@ -76,7 +76,7 @@ gpl-plu_slice: $(SLICE_PLACE)/3_gpl.odb
 place-plu_slice: $(SLICE_PLACE)/4_place.odb
 cts-plu_slice: $(SLICE_PLACE)/5_cts.odb
 route-plu_slice: $(SLICE_PLACE)/6_route.odb
-final-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds
+final-plu_slice: $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.gds $(if $(filter spare,$(VARIANT)),$(SLICE_FINAL)/plu_slice.spares.csv)
 
 # abstract: the LEF and one timing view a corner, each in a session of its own
 ABSTRACT_CORNERS := slow typical fast
@@ -94,7 +94,7 @@ $(SLICE_ABSTRACT)/plu_slice_%.lib: $(call content,flow/plu_slice/abstract.tcl fl
 abstract-plu_slice: $(SLICE_ABSTRACT)/plu_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_ABSTRACT)/plu_slice_$(corner).lib)
 
 TOP_SCRIPTS := flow/common/open.tcl flow/yuma_plu/settings.tcl \
-	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/yuma_plu/settings.tcl $(FLOW_DIR)/yuma_plu/pins.tcl)
+	$(if $(VARIANT),$(VARIANT_SCRIPTS) $(FLOW_DIR)/yuma_plu/settings.tcl $(PIN_TABLE_DIR)/yuma_plu/pins.tcl)
 TOP_VIEWS := $(SLICE_ABSTRACT)/plu_slice.lef $(SLICE_ABSTRACT)/plu_slice_slow.lib
 
 # top
@@ -138,7 +138,7 @@ $(TOP_FINAL)/yuma_plu.v $(TOP_FINAL)/yuma_plu.spef: $(TOP_FINAL)/yuma_plu.def
 .PHONY: cts-yuma_plu route-yuma_plu final-yuma_plu
 cts-yuma_plu: $(TOP_PLACE)/5_cts.odb
 route-yuma_plu: $(TOP_PLACE)/6_route.odb
-final-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds
+final-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds $(if $(filter spare,$(VARIANT)),$(TOP_FINAL)/yuma_plu.spares.csv)
 
 .PHONY: floorplan-yuma_plu gpl-yuma_plu place-yuma_plu place
 floorplan-yuma_plu: $(TOP_PLACE)/2_floorplan.odb
@@ -150,4 +150,14 @@ place: place-plu_slice abstract-plu_slice place-yuma_plu
 $(foreach level,$(SLICE_PLACE) $(TOP_PLACE),$(foreach stage,2_floorplan 2_1_scan 3_gpl 4_place,\
 	$(eval $(level)/$(stage).def: $(level)/$(stage).odb)))
 $(SLICE_PLACE)/3_gpl.v $(SLICE_PLACE)/4_place.v: $(SLICE_PLACE)/%.v: $(SLICE_PLACE)/%.odb
+# the base's spare inventory is written with the groups
+$(SLICE_PLACE)/3_gpl.spares.csv: $(SLICE_PLACE)/3_gpl.odb
+$(TOP_PLACE)/3_gpl.spares.csv: $(TOP_PLACE)/3_gpl.odb
 $(TOP_PLACE)/3_gpl.v $(TOP_PLACE)/4_place.v: $(TOP_PLACE)/%.v: $(TOP_PLACE)/%.odb
+
+# route guides of a routed level, for the base's report of the routing room
+# around its spare groups
+$(SLICE_PLACE)/6_route.guides: $(call content,$(FLOW_DIR)/common/guides.tcl $(SLICE_SCRIPTS)) $(SLICE_PLACE)/6_route.odb
+	$(SLICE_ENV) GUIDES=$@ $(LAYPNR_RUN) -log $(@D)/logs/guides.log $(FLOW_DIR)/common/guides.tcl > /dev/null
+$(TOP_PLACE)/6_route.guides: $(call content,$(FLOW_DIR)/common/guides.tcl $(TOP_SCRIPTS)) $(TOP_PLACE)/6_route.odb
+	$(TOP_ENV) GUIDES=$@ $(LAYPNR_RUN) -log $(@D)/logs/guides.log $(FLOW_DIR)/common/guides.tcl > /dev/null

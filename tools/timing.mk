@@ -4,9 +4,11 @@ FLAT_RUN = $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -no_init -exit
 
 # release whose views the hand-off folder takes
 # Release 1.1 is the ECO's routed top on release 1.0's slices. RELEASE=1.0
-# builds the frozen release's folder beside it. Release 1.2 is grade 900, both
-# levels built again from release 1.1's sources, in the grade's own folder.
-RELEASE ?= $(if $(GRADE),1.2,1.1)
+# builds the frozen release's folder beside it. Release 1.2 is grade 900 and
+# release 1.3 the base with spare cells, each with both levels built again from
+# release 1.1's sources, in the variant's own folder.
+release_of_variant = $(if $(filter 900,$(1)),1.2,$(if $(filter spare,$(1)),1.3))
+RELEASE ?= $(or $(call release_of_variant,$(VARIANT)),1.1)
 ifeq ($(RELEASE),1.0)
 RELEASE_TOP_FINAL := $(TOP_FINAL)
 RELEASE_TOP_DB := $(TOP_PLACE)/6_route.odb
@@ -21,19 +23,19 @@ RELEASE_TOP_TARGET := eco-$(ECO)
 RELEASE_VIEWS := eco
 RELEASE_UNIT_DIR := $(ECO_DIR)/unit
 HANDOFF_NAME ?= handoff
-else ifeq ($(RELEASE),1.2)
+else ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 RELEASE_TOP_FINAL := $(TOP_FINAL)
 RELEASE_TOP_DB := $(TOP_PLACE)/6_route.odb
 RELEASE_TOP_TARGET := final-yuma_plu
 RELEASE_VIEWS := final
 RELEASE_UNIT_DIR := $(BUILD)/yuma_plu/unit
-HANDOFF_NAME ?= handoff-1.2
+HANDOFF_NAME ?= handoff-$(RELEASE)
 else
-$(error RELEASE is $(RELEASE), and only 1.0, 1.1 and 1.2 are known)
+$(error RELEASE is $(RELEASE), and only 1.0, 1.1, 1.2 and 1.3 are known)
 endif
-ifneq ($(GRADE),)
-ifneq ($(RELEASE),1.2)
-$(error grade $(GRADE) builds release 1.2, not $(RELEASE))
+ifneq ($(VARIANT),)
+ifneq ($(RELEASE),$(call release_of_variant,$(VARIANT)))
+$(error variant $(VARIANT) builds release $(call release_of_variant,$(VARIANT)), not $(RELEASE))
 endif
 endif
 
@@ -46,13 +48,10 @@ RELEASE_CLOCK_PERIOD := 1250
 RELEASE_AXI_PERIOD := 2500
 endif
 
-# bad cases named $(2) in folder $(1): a grade's own case takes the place of
+# bad cases named $(2) in folder $(1): a variant's own case takes the place of
 # release 1.0's of the same name, since a case may edit a written period
-release_cases = $(strip $(foreach name,$(sort $(notdir $(wildcard $(1)/$(2) $(if $(GRADE),$(1)/$(GRADE)/$(2))))),\
-	$(firstword $(if $(GRADE),$(wildcard $(1)/$(GRADE)/$(name))) $(1)/$(name))))
-
-RELEASE_FLAT_DIR ?= $(BUILD)/flat/$(RELEASE_VIEWS)
-HANDOFF_DIR ?= $(BUILD)/$(HANDOFF_NAME)
+release_cases = $(strip $(foreach name,$(sort $(notdir $(wildcard $(1)/$(2) $(if $(VARIANT),$(1)/$(VARIANT)/$(2))))),\
+	$(firstword $(if $(VARIANT),$(wildcard $(1)/$(VARIANT)/$(name))) $(1)/$(name))))
 
 # views: place (wires estimated from placement, ideal clocks), final (the routed views of
 # each level), eco (the ECO's routed top on the routed slices), signoff (the sign-off

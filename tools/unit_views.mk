@@ -4,7 +4,7 @@ UNIT_THREADS ?= 4
 UNIT_RUN = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -no_init -exit
 UNIT_DIR ?= $(RELEASE_UNIT_DIR)
 UNIT_SCRIPTS := flow/yuma_plu/unit_views.tcl flow/common/open.tcl $(TOP_SDC) constraints/environment.sdc \
-	$(if $(GRADE),$(FLOW_DIR)/common/open.tcl)
+	$(if $(VARIANT),$(VARIANT_SCRIPTS))
 
 # The views script opens its stage by the name 6_route, so the release's
 # routed top is linked under that name in a folder of its own.
