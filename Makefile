@@ -12,30 +12,41 @@ SLICE_RTL_FILES := rtl/plu_pkg.sv rtl/plu_slice.sv rtl/plu_slice_queue.sv rtl/pl
 .PHONY: all
 all: final-yuma_plu pictures
 
-# speed grades
+# variants
 # Grade 900 is release 1.1's design built again from synthesis for a 1.111 ns
-# main clock (Yuma-PLU plan, grade 900). Its constraints, layout settings and
-# design files stand beside release 1.0's wherever they differ, and its results
-# go to a folder of its own under the build, so that nothing that releases 1.0
-# and 1.1 read changes. 'make GRADE=900 goal' makes a goal for the grade; it
-# reads release 1.1's sources from the main build's patched copy.
-GRADES := 900
+# main clock (Yuma-PLU plan, grade 900). The base is release 1.1's design built
+# again at 1.25 ns with groups of spare cells at both levels (Yuma-PLU plan,
+# release 1.3). A variant's constraints, layout settings and design files stand
+# beside release 1.0's wherever they differ, and its results go to a folder of
+# its own under the build, so that nothing that releases 1.0 and 1.1 read
+# changes. 'make VARIANT=900 goal' or 'make VARIANT=spare goal' makes a goal for
+# a variant (GRADE=900 is the same as VARIANT=900); it reads release 1.1's
+# sources from the main build's patched copy.
+VARIANTS := 900 spare
 GRADE ?=
-# release 1.2 is grade 900
+VARIANT ?= $(GRADE)
+# release 1.2 is grade 900, release 1.3 the base
 ifeq ($(RELEASE),1.2)
-override GRADE := 900
+override VARIANT := 900
+endif
+ifeq ($(RELEASE),1.3)
+override VARIANT := spare
 endif
 MAIN_BUILD := $(BUILD)
 FLOW_DIR := flow
-ifneq ($(GRADE),)
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE is $(GRADE), and only $(GRADES) is known)
+ifneq ($(VARIANT),)
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is $(VARIANT), and only $(VARIANTS) are known)
 endif
-override BUILD := $(MAIN_BUILD)/$(GRADE)
-FLOW_DIR := flow/$(GRADE)
+override BUILD := $(MAIN_BUILD)/$(VARIANT)
+FLOW_DIR := flow/$(VARIANT)
+# Both variants place their pins from the tables of release 1.0's routed
+# levels, and open their stages with grade 900's procedures.
+PIN_TABLE_DIR := flow/900
+VARIANT_SCRIPTS := $(sort flow/900/common/open.tcl $(FLOW_DIR)/common/open.tcl)
 endif
-# a grade's own constraint file where it has one, else release 1.0's
-sdc_file = $(firstword $(if $(GRADE),$(wildcard constraints/$(GRADE)/$(1).sdc)) constraints/$(1).sdc)
+# a variant's own constraint file where it has one, else release 1.0's
+sdc_file = $(firstword $(if $(VARIANT),$(wildcard constraints/$(VARIANT)/$(1).sdc)) constraints/$(1).sdc)
 
 # content stamps
 # A stamp is rewritten only when its file's content changes, so a stage is redone
@@ -51,7 +62,7 @@ $(BUILD)/stamps/%.sum: % FORCE
 # copy of rtl/, tb/ and model/, from which its netlist and bench are built.
 ECO := pool_short_events
 ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_SOURCE := $(if $(GRADE),$(MAIN_BUILD)/eco/$(ECO)/source,$(ECO_DIR)/source)
+ECO_SOURCE := $(if $(VARIANT),$(MAIN_BUILD)/eco/$(ECO)/source,$(ECO_DIR)/source)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/macros/*.sv tb/unit/*.sv model/*.py))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
@@ -68,8 +79,8 @@ $(ECO_SOURCE)/applied: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 
-# The grade synthesizes release 1.1's sources.
-ifneq ($(GRADE),)
+# A variant synthesizes release 1.1's sources.
+ifneq ($(VARIANT),)
 SYNTH_FILES_plu_slice := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))
 SYNTH_FILES_yuma_plu := $(ECO_RTL_FILES)
 endif
@@ -140,9 +151,9 @@ doc/images/yuma_plu_eco.png: scripts/picture.tcl $(ECO_FINAL)/yuma_plu.def $(TOP
 		START_DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ IMAGE_VIEW=eco IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) \
 		$(PICTURE_RUN) > $(ECO_FINAL)/logs/picture.log 2>&1 || (tail $(ECO_FINAL)/logs/picture.log; exit 1)
 
-# a grade's top, drawn as release 1.0's small picture
-ifneq ($(GRADE),)
-doc/images/yuma_plu_$(GRADE).png: $(TOP_PICTURE_INPUTS)
+# a variant's top, drawn as release 1.0's small picture
+ifneq ($(VARIANT),)
+doc/images/yuma_plu_$(VARIANT).png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
 	$(call top_picture,top,$(SMALL_PICTURE_WIDTH),picture_small)
 endif
@@ -215,8 +226,8 @@ check-targets-bad:
 	exit $$failed
 
 # sign-off runs while working
-# A grade's configurations carry its name: plu_slice_900, yuma_plu_900.
-config = $(1)$(if $(GRADE),_$(GRADE))
+# A variant's configurations carry its name: plu_slice_900, yuma_plu_spare.
+config = $(1)$(if $(VARIANT),_$(VARIANT))
 # Each run gets its own folder, since a run empties the one it writes.
 .PHONY: function-plu_slice function-yuma_plu early-plu_slice early-yuma_plu lock
 lock:
@@ -271,14 +282,68 @@ signoff-yuma_plu: $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.gds abstract-p
 signoff-$(ECO_SIGNOFF): eco-$(ECO) eco-source eco-synth abstract-plu_slice
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(ECO_SIGNOFF)
 
-# pins of the grades
-# A grade keeps release 1.0's pins at both levels. Its tables are written from
-# release 1.0's routed views and committed, so the grade builds without them.
+# pin tables of the variants
+# Every variant keeps release 1.0's pins at both levels. The tables are written
+# from release 1.0's routed views and committed, so the variants build without
+# them.
 .PHONY: grade-pins
 grade-pins: $(SLICE_FINAL)/plu_slice.def $(TOP_FINAL)/yuma_plu.def
-	$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
+	$(foreach level,$(LEVELS),\
 		$(PYTHON) scripts/pin_places.py $(BUILD)/$(level)/final/$(level).def \
-		--source "release 1.0's routed $(level), make grade-pins" > flow/$(grade)/$(level)/pins.tcl &&)) true
+		--source "release 1.0's routed $(level), make grade-pins" > flow/900/$(level)/pins.tcl &&) true
+
+# spare cells of the base
+# The layout writes each level's spare inventory when it makes the groups, and
+# the routed views take a copy. The check holds a DEF to its inventory and the
+# level's registers to the reach of the groups.
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py
+SPARE_LEVELS ?= $(LEVELS)
+SPARE_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
+SPARE_SLICE_INVENTORY ?= $(SLICE_FINAL)/plu_slice.spares.csv
+SPARE_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
+SPARE_TOP_INVENTORY ?= $(TOP_FINAL)/yuma_plu.spares.csv
+SPARE_CASES := $(sort $(wildcard tests/cases/spares/*.case))
+spare_inputs_plu_slice = plu_slice $(SPARE_SLICE_DEF) $(SPARE_SLICE_INVENTORY) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+spare_inputs_yuma_plu = yuma_plu $(SPARE_TOP_DEF) $(SPARE_TOP_INVENTORY) \
+	--lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
+
+$(SLICE_FINAL)/plu_slice.spares.csv: $(SLICE_FINAL)/plu_slice.def
+	cp $(SLICE_PLACE)/3_gpl.spares.csv $@
+$(TOP_FINAL)/yuma_plu.spares.csv: $(TOP_FINAL)/yuma_plu.def
+	cp $(TOP_PLACE)/3_gpl.spares.csv $@
+
+# routing room: the global route's guides on M2 to M5 around each group
+SPARE_ROUTING = $(PYTHON) scripts/spare_routing.py
+.PHONY: spare-routing
+spare-routing: $(SLICE_PLACE)/6_route.guides $(TOP_PLACE)/6_route.guides $(SLICE_FINAL)/plu_slice.spares.csv \
+		$(TOP_FINAL)/yuma_plu.spares.csv
+	$(SPARE_ROUTING) $(SLICE_PLACE)/6_route.guides $(SLICE_FINAL)/plu_slice.def $(SLICE_FINAL)/plu_slice.spares.csv \
+		--tech-lef $(TECH_LEF) --report $(BUILD)/plu_slice/spare_routing.json | tee $(BUILD)/plu_slice/spare_routing.txt
+	$(SPARE_ROUTING) $(TOP_PLACE)/6_route.guides $(TOP_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.spares.csv \
+		--tech-lef $(TECH_LEF) --report $(BUILD)/yuma_plu/spare_routing.json | tee $(BUILD)/yuma_plu/spare_routing.txt
+
+.PHONY: check-spares check-spares-bad
+check-spares: $(if $(filter plu_slice,$(SPARE_LEVELS)),$(SPARE_SLICE_DEF) $(SPARE_SLICE_INVENTORY)) \
+		$(if $(filter yuma_plu,$(SPARE_LEVELS)),$(SPARE_TOP_DEF) $(SPARE_TOP_INVENTORY))
+	$(foreach level,$(SPARE_LEVELS),$(CHECK_SPARES) $(spare_inputs_$(level)) \
+		--report $(BUILD)/$(level)/spares.json &&) true
+
+# passes only if the check finds a fault in every bad case of the levels checked
+check-spares-bad: check-spares
+	@failed=0; \
+	for case in $(SPARE_CASES); do \
+		level=$$(sed -n 's/^level //p' $$case); \
+		case " $(SPARE_LEVELS) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
+		if [ "$$level" = plu_slice ]; then inputs="$(spare_inputs_plu_slice)"; \
+		else inputs="$(spare_inputs_yuma_plu)"; fi; \
+		output=$$($(CHECK_SPARES) $$inputs --case $$case 2>&1); status=$$?; \
+		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
+			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
+		else \
+			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 # scan shift through the routed netlists of both levels, and the four-state
 # run of a grade's routed top, which is release 1.1's design
@@ -292,20 +357,23 @@ reset-x-final:
 reset-x-final-bad:
 	$(MAKE) reset-x-eco-bad ECO_VIEWS=$(TOP_FINAL)
 
-# grade 900: both levels from synthesis to GDS, the command on both, and the
-# project's checks on the grade's routed views
-GRADE_SIGNOFF_STEPS := final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
+# each variant: both levels from synthesis to GDS, the command on both, and
+# the project's checks on the variant's routed views, the base's spare check
+# among them
+VARIANT_SIGNOFF_STEPS := final-plu_slice abstract-plu_slice final-yuma_plu signoff-plu_slice signoff-yuma_plu \
 	scan-final scan-final-bad reset-x-final reset-x-final-bad check-floorplan check-floorplan-bad \
 	check-targets check-targets-bad flat-timing flat-clocks bus-plan
-SIGNOFF_GRADE_STEPS := $(foreach grade,$(GRADES),$(foreach step,$(GRADE_SIGNOFF_STEPS),"GRADE=$(grade) $(step)"))
+variant_steps = $(VARIANT_SIGNOFF_STEPS) $(if $(filter spare,$(1)),check-spares check-spares-bad spare-routing)
+SIGNOFF_VARIANT_STEPS := $(foreach variant,$(VARIANTS),\
+	$(foreach step,$(call variant_steps,$(variant)),"VARIANT=$(variant) $(step)"))
 
-# A failed step is listed with its variables, since the ECO's and the grade's
-# checks share their targets with release 1.0's.
+# A failed step is listed with its variables, since the ECO's and the
+# variants' checks share their targets with release 1.0's.
 signoff:
 	@failed=""; \
 	for step in final-plu_slice abstract-plu_slice final-yuma_plu eco-$(ECO) \
 		signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF) scan-final scan-final-bad \
-		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS) $(SIGNOFF_GRADE_STEPS); do \
+		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS) $(SIGNOFF_VARIANT_STEPS); do \
 		echo "== $$step"; \
 		$(MAKE) $$step || failed="$$failed\n  $$step"; \
 	done; \
@@ -326,7 +394,7 @@ eco-model-test: $(ECO_SOURCE)/applied
 # so that the placed-design check sees legal cell positions.
 .PHONY: ci ci-layout ci-eco function-eco
 ci: lock model-test eco-model-test
-	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout ci-grades
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout ci-variants
 
 function-eco: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
@@ -336,18 +404,23 @@ ci-eco:
 	$(MAKE) function-eco
 	$(MAKE) eco-bench-saturation bench-saturation
 
-# each grade as release 1.0: lock, design and bench of both configurations,
+# each variant as release 1.0: lock, design and bench of both configurations,
 # and the slice's flow through placement with the equivalence check and the
-# early sign-off of both levels
-.PHONY: ci-grades ci-grade
-ci-grades:
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) ci-grade &&) true
+# early sign-off of both levels; the base's placed slice also goes through the
+# spare check and its bad cases
+.PHONY: ci-variants ci-variant
+ci-variants:
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) ci-variant &&) true
 
-ci-grade:
+ci-variant:
 	$(MAKE) function-plu_slice function-yuma_plu
 	$(MAKE) place-plu_slice
 	$(MAKE) equiv-plu_slice EQUIV_NETLIST=$(SLICE_PLACE)/4_place.v
 	$(MAKE) early-plu_slice early-yuma_plu
+ifeq ($(VARIANT),spare)
+	$(MAKE) check-spares-bad SPARE_LEVELS=plu_slice SPARE_SLICE_DEF=$(SLICE_PLACE)/4_place.def \
+		SPARE_SLICE_INVENTORY=$(SLICE_PLACE)/3_gpl.spares.csv
+endif
 
 ci-layout:
 	$(MAKE) place-plu_slice

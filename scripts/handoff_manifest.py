@@ -2,6 +2,7 @@
 """Write the hand-off folder with its manifest, check a written folder, or make a bad copy of one."""
 
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -51,6 +52,13 @@ plu_slice.lef and plu_slice_{{slow,typical,fast}}.lib the slice.
 Documents: budgets.rst (slice port budgets), bus_plan.rst and bus_plan.txt
 (bus plan and its tables from the flat timing of the routed views).
 """
+
+SPARE_NOTES = """
+Spares: {names} list each level's spare cells, one row a cell, with its
+instance, cell, group, placement origin in um, orientation and tie net. A
+metal-only change takes its cells from them by name.
+"""
+INVENTORY_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orient", "tie_net"]
 
 
 def sha1(path):
@@ -110,7 +118,11 @@ def collect(args):
         shutil.copyfile(source, folder / name)
         rows.append((name, level, stage))
     slice_lines = "\n".join(f"    read_spef -path {instance} plu_slice.spef" for instance in SLICE_INSTANCES)
-    (folder / README).write_text(FOLDER_NOTES.format(manifest=MANIFEST, slice_lines=slice_lines))
+    notes = FOLDER_NOTES.format(manifest=MANIFEST, slice_lines=slice_lines)
+    inventories = [name for name, _, _ in rows if name.endswith(".spares.csv")]
+    if inventories:
+        notes += SPARE_NOTES.format(names=" and ".join(inventories))
+    (folder / README).write_text(notes)
     rows.append((README, "yuma_plu", "handoff"))
     write_manifest(folder, rows, commit())
     print(f"handoff: {len(rows)} files in {folder}, listed in {folder / MANIFEST}")
@@ -228,6 +240,23 @@ def check_netlist(name, text, faults):
                       f"not {', '.join(SLICE_INSTANCES)}")
 
 
+def check_inventory(name, text, faults):
+    rows = list(csv.reader(text.splitlines()))
+    if not rows or rows[0] != INVENTORY_COLUMNS:
+        faults.append(f"{name}: header is not {','.join(INVENTORY_COLUMNS)}")
+        return
+    if len(rows) < 2:
+        faults.append(f"{name}: lists no spare cell")
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(INVENTORY_COLUMNS) or not re.fullmatch(r"spare_g\d+_[a-z]+\d+", row[0]):
+            faults.append(f"{name}:{number}: unparsed line: {','.join(row)[:100]}")
+            continue
+        try:
+            float(row[3]), float(row[4])
+        except ValueError:
+            faults.append(f"{name}:{number}: location is not a number: {row[3]} {row[4]}")
+
+
 def check_gds(path, faults):
     try:
         import klayout.db as db
@@ -300,6 +329,8 @@ def check(args):
                 periods.setdefault((clock, period), []).append(name)
         elif name.endswith(".v"):
             check_netlist(name, path.read_text(), faults)
+        elif name.endswith(".spares.csv"):
+            check_inventory(name, path.read_text(), faults)
         elif name.endswith(".spef"):
             design = re.search(r'^\*DESIGN\s+"([^"]+)"', path.read_text(errors="replace")[:4096], re.M)
             if not design or design.group(1) != Path(name).stem:

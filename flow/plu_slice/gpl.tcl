@@ -8,6 +8,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -density $place_density
+
+# spare groups, where the settings name them
+if {[info exists spare_group]} {
+  place_spare_groups $::env(RESULTS_DIR)/3_gpl.spares.csv
+}
 stitch_scan_chains $scan_chains
 
 # checks

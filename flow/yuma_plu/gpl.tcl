@@ -19,6 +19,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# spare groups, where the settings name them
+if {[info exists spare_group]} {
+  place_spare_groups $::env(RESULTS_DIR)/3_gpl.spares.csv
+}
+
 # AXI flops run on the divider's gated clock and close the last chain.
 set axi_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
