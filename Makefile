@@ -151,11 +151,24 @@ doc/images/yuma_plu_eco.png: scripts/picture.tcl $(ECO_FINAL)/yuma_plu.def $(TOP
 		START_DEF=$(TOP_FINAL)/yuma_plu.def IMAGE=$@ IMAGE_VIEW=eco IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) \
 		$(PICTURE_RUN) > $(ECO_FINAL)/logs/picture.log 2>&1 || (tail $(ECO_FINAL)/logs/picture.log; exit 1)
 
-# a variant's top, drawn as release 1.0's small picture
+# a variant's top, drawn as release 1.0's small picture, and the base's spare
+# groups at both levels
 ifneq ($(VARIANT),)
 doc/images/yuma_plu_$(VARIANT).png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
 	$(call top_picture,top,$(SMALL_PICTURE_WIDTH),picture_small)
+endif
+ifeq ($(VARIANT),spare)
+SPARE_PICTURE_WIDTH ?= 260
+doc/images/yuma_plu_spares.png: $(TOP_PICTURE_INPUTS)
+	mkdir -p $(@D)
+	$(call top_picture,top_spares,$(SPARE_PICTURE_WIDTH),picture_spares)
+
+doc/images/plu_slice_spares.png: scripts/picture.tcl $(SLICE_FINAL)/plu_slice.def
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_FINAL)/plu_slice.def IMAGE=$@ \
+		IMAGE_VIEW=slice_spares IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) $(PICTURE_RUN) \
+		> $(SLICE_FINAL)/logs/picture_spares.log 2>&1 || (tail $(SLICE_FINAL)/logs/picture_spares.log; exit 1)
 endif
 
 .PHONY: pictures
@@ -394,7 +407,7 @@ eco-model-test: $(ECO_SOURCE)/applied
 # so that the placed-design check sees legal cell positions.
 .PHONY: ci ci-layout ci-eco function-eco
 ci: lock model-test eco-model-test
-	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout ci-variants
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout $(foreach variant,$(VARIANTS),ci-variant-$(variant))
 
 function-eco: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
@@ -408,9 +421,11 @@ ci-eco:
 # and the slice's flow through placement with the equivalence check and the
 # early sign-off of both levels; the base's placed slice also goes through the
 # spare check and its bad cases
-.PHONY: ci-variants ci-variant
-ci-variants:
-	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) ci-variant &&) true
+.PHONY: ci-variants ci-variant $(foreach variant,$(VARIANTS),ci-variant-$(variant))
+ci-variants: $(foreach variant,$(VARIANTS),ci-variant-$(variant))
+
+$(foreach variant,$(VARIANTS),ci-variant-$(variant)):
+	$(MAKE) VARIANT=$(patsubst ci-variant-%,%,$@) ci-variant
 
 ci-variant:
 	$(MAKE) function-plu_slice function-yuma_plu

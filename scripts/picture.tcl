@@ -100,8 +100,24 @@ if {[llength $macros] == 0} {
   error "no macros in [$block getName]"
 }
 
+# spare groups of the base
+set spare_gates {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend spare_flops $inst
+    } else {
+      lappend spare_gates $inst
+    }
+  }
+}
+if {[string match *spares $view] && [llength $spare_flops] == 0} {
+  error "no spare cells in [$block getName]"
+}
+
 # links and clock trunk
-if {$view ne "slice"} {
+if {$view ni {slice slice_spares}} {
   set request {}
   set wake {}
   set clock {}
@@ -170,6 +186,12 @@ if {$view ne "slice"} {
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $dbu - 2}] [expr {[$die yMin] / $dbu - 2}] \
   [expr {[$die xMax] / $dbu + 2}] [expr {[$die yMax] / $dbu + 2}]]
+
+# the port block alone, where the top's spare groups stand
+if {$view eq "top_spares"} {
+  set area [list [expr {[$die xMin] / $dbu - 1}] [expr {[$die yMin] / $dbu - 1}] \
+    [expr {[$port_block xMax] / $dbu + 1}] [expr {[$die yMax] / $dbu + 1}]]
+}
 
 # cells of an ECO
 # A cell is new when the start's DEF lacks it. Fill is left out. The picture
@@ -269,6 +291,20 @@ gui::show {
       highlight_insts $trunk_buffers 4
       legend {"port block cells" green "request links" yellow "wake links" cyan
         "repeaters" magenta "clock trunk" red}
+    }
+    slice_spares {
+      foreach macro $macros {
+        gui::selection_add_inst [$macro getName]
+      }
+      highlight_insts $spare_gates 1
+      highlight_insts $spare_flops 4
+      legend {"spare gates" yellow "spare flops" red}
+    }
+    top_spares {
+      gui::set_display_controls "Misc/Regions" visible false
+      highlight_insts $port_cells 0
+      highlight_insts $spare_gates 1
+      highlight_insts $spare_flops 4
     }
     layers {
       # Only the link and trunk nets are drawn, and of them only M6 and M7.
