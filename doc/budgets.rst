@@ -418,3 +418,70 @@ Instance     Request Wake  Wake credit Request Events Reset
 At the fast corner the least hold slack of a link is +37.8 ps, on the request
 link of ``u_slice3``. The grade's figures are refreshed with ``make GRADE=900
 flat-timing bus-plan``.
+
+Release 1.3
+-----------
+
+The base keeps release 1.0's slice outline, pins, placements and budgets, at
+1.25 ns. Its top layout times the top side of every link against these
+budgets at the slice pin, as grade 900's does (Yuma-PLU plan, Release 1.3:
+the tape-out base), so the outside part of each placement is held to the
+budget itself.
+
+============== ========= ============= ============= ============== =============
+Group          Budget    Worst outside Margin        Worst inside   Margin
+============== ========= ============= ============= ============== =============
+request        930 ps    801 ps        129 ps        196 ps         84 ps
+wake           860 ps    788 ps        72 ps         288 ps         62 ps
+wake credit    820 ps    669 ps        151 ps        294 ps         96 ps
+request credit 890 ps    637 ps        253 ps        216 ps         104 ps
+events         860 ps    607 ps        253 ps        282 ps         68 ps
+reset          680 ps    536 ps        144 ps        397 ps         133 ps
+============== ========= ============= ============= ============== =============
+
+Every budget holds in all eight placements with at least 62 ps on each side.
+The figures come from run b1, flat timing of the base's routed views of both
+levels with their extracted parasitics at the slow corner in the functional
+mode, with the clocks of both built trees. The request link's worst outside
+part is 801 ps, 129 ps below its budget of 930 ps, where release 1.0's top,
+whose repair met the slice's real input path and not the budget, left 888 ps
+and 42 ps. The tables below give the worst of each group for each instance,
+in ps, in the same run.
+
+Outside parts:
+
+============ ======= ===== =========== ======= ====== =====
+Instance     Request Wake  Wake credit Request Events Reset
+                                       credit
+============ ======= ===== =========== ======= ====== =====
+``u_slice0`` 223     428   259         214     243    338
+``u_slice1`` 690     463   531         286     418    536
+``u_slice2`` 784     626   571         565     496    491
+``u_slice3`` 780     629   549         637     607    461
+``u_slice4`` 276     319   210         218     415    336
+``u_slice5`` 776     598   553         386     555    500
+``u_slice6`` 801     788   669         627     532    400
+``u_slice7`` 792     628   661         559     598    447
+budget       930     860   820         890     860    680
+============ ======= ===== =========== ======= ====== =====
+
+Inside parts:
+
+============ ======= ===== =========== ======= ====== =====
+Instance     Request Wake  Wake credit Request Events Reset
+                                       credit
+============ ======= ===== =========== ======= ====== =====
+``u_slice0`` 186     269   287         183     264    392
+``u_slice1`` 195     273   292         211     262    390
+``u_slice2`` 192     271   293         216     279    391
+``u_slice3`` 191     277   287         185     282    391
+``u_slice4`` 187     262   287         180     266    394
+``u_slice5`` 196     283   293         199     273    391
+``u_slice6`` 196     288   287         216     282    390
+``u_slice7`` 192     279   294         214     280    397
+1,210 less   280     350   390         320     350    530
+============ ======= ===== =========== ======= ====== =====
+
+At the fast corner the least hold slack of a link is +23.9 ps, on the
+request link of ``u_slice0``. The base's figures are refreshed with ``make
+VARIANT=spare flat-timing bus-plan``.

@@ -434,3 +434,49 @@ u_slice7 to wake3  229 / 202             145 / 69                        107 / 3
 Every bus meets setup and hold. The least setup slack is 27 ps, on the
 request input step of port 2 and 3 (port to skid buffer), and the least hold
 slack 11 ps, on the same step of port 3.
+
+Release 1.3
+-----------
+
+The base keeps release 1.0's floorplan, pins, stations, layers and repeater
+cells, so its buses run as described for release 1.0. Its top times the top
+side of each link against the slice budget (Yuma-PLU slice port budgets,
+Release 1.3), and its spare groups stand in the port block beside the
+stations, none in a channel. The figures below are written by
+``scripts/bus_plan.py`` (``make VARIANT=spare bus-plan``) from run b1's
+routed views and flat timing of both levels, and release 1.3's hand-off
+folder carries the full tables (``bus_plan.txt``), with the geometry and the
+repeater sites of every link.
+
+Stations:
+
+====================  =========  ========  ==========  =====
+station               registers  x (um)    y (um)      level
+====================  =========  ========  ==========  =====
+skid buffer           424        1 to 13   33 to 189   top
+link register         296        10 to 28  34 to 200   top
+top wake buffer       832        1 to 28   85 to 153   top
+wake output register  100        1 to 11   115 to 178  top
+slice input register  37         1 to 85   9 to 92     slice
+slice wake register   27         32 to 60  6 to 13     slice
+====================  =========  ========  ==========  =====
+
+Feedthroughs: none.
+
+Least flat slack of each step over the 32 request and 32 wake buses, the
+worst of both modes at both corners:
+
+================================= ============= ============
+Step                              Setup (ps)    Hold (ps)
+================================= ============= ============
+port to skid buffer               98            28
+skid buffer to link register      159           38
+request link and credit           237           24
+wake link and credit              153           48
+wake buffer to output register    119           21
+output register to port           218           42
+================================= ============= ============
+
+Every bus meets setup and hold. The least setup slack is 98 ps, on the
+request input step of port 0, and the least hold slack 21 ps, from the wake
+buffer of ``u_slice7``'s wake to the output register of port 0.

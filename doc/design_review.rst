@@ -360,3 +360,81 @@ The review recomputed the grade's budgets and found no fault: the 1,071 ps
 cycle, the link windows of release 1.0's layout at 1.111 ns (-51, 5, 27, 28,
 50 and 120 ps), the request port steps, the wake outputs, 1,097 ps for the
 AXI ports and the scaled SRAM power.
+
+Release 1.3
+-----------
+
+The plan for release 1.3, the tape-out base with spare cells, was reviewed in
+the same way against the requirements, the released project's documents, run
+records and flow scripts, and the sign-off command's notes, hunting failures
+in operation and sign-off, at limits and mode changes (scan shift, ties, the
+frozen check, the later metal-only change) and against the budgets. The plan
+was fixed before the base's files were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Part of the top's groups stood at link stations in the channels, but
+       every top register stands in the port block and no station in a
+       channel. A spare flop in channel 3 is at least 212 um further from
+       the port block's clock root than any sink, about 97 ps: insertion
+       would reach about 631 ps (595 ps limit) and 727 ps through the AXI
+       gate (715 ps), or the skew about 121 ps (100 ps).
+     - serious
+     - Every top group stands in the port block, and no spare flop in a
+       channel.
+     - the flat clock report of the base with the spare flops among the
+       sinks (529.5 ps, 667.5 ps, skew 22.8 and 34.4 ps, run b1); the spare
+       check's reach (15.1 um at the top)
+   * - S2
+     - The tie cell held every input low and the flops were stitched like
+       every other flop. The scan swap connects SE only on the flops that it
+       swaps, and the stitcher joins only SI and QN, so a spare flop made
+       later kept SE low and would load 0 in every shift cycle, breaking
+       every chain that it joins. The planned check would also have failed
+       good flops (QN loads the next SI).
+     - serious
+     - The step that makes a spare flop connects D to the tie net, SE to
+       the scan enable and CLK to the clock, and the stitcher joins SI and
+       QN. The check's tie and open-output rules apply to gates and to the
+       flops' D only.
+     - the scan shift simulation through all 36 chains of the base's routed
+       netlists (run b1); the spare check's bad case
+       ``tests/cases/spares/slice_flop_enable_tied.case``
+   * - S3
+     - Release 1.0's settings leave the pin placer to place the pins of a
+       newly synthesized netlist, which moved 425 of the top's 486 pins and
+       73 of the slice's 84 in run g1, so the frozen check on pins and pin
+       order would fail.
+     - serious
+     - Both levels place their pins from the tables of release 1.0's routed
+       views, as grade 900 does.
+     - the frozen check of both base configurations against release 1.0's
+       routed views
+   * - s1
+     - The link budgets were listed without their groups. Read in grade
+       900's order they would give the wake 890 ps and the wake credit
+       860 ps, which with the slice's inside parts exceed the 1,210 ps cycle.
+     - minor
+     - A table names each group with its budget.
+     - the base's port budgets in all eight placements from flat timing
+       (Yuma-PLU slice port budgets, Release 1.3)
+   * - s2
+     - A group is 1.81 um2 by the Liberty areas, not 3.6 um2, and 16 top
+       groups are 0.70% of the top's 29,515 cells, not 1%.
+     - minor
+     - The area is corrected, and the top has 23 groups.
+     - run b1's record (spare cells and area by level)
+
+The review found no fault in the rest: the sign-off command needs no entry
+for dont_touch spare gates or free spare flops, the equivalence runs leave
+extra registers free, 16 slice groups reach every register within 30 um, and
+the synthesized cells (17,409 in the slice and 16,631 at the top) stay far
+below the ceilings of 40,000 and 28,000.

@@ -807,3 +807,158 @@ the request input step has +27.0 ps of setup at the slow corner and
 within 6 um of the pin, and no
 register is added on the way, since that would move the AXI edges. It is the
 grade's worst functional path in flat timing, +18.8 ps at the slow corner.
+
+Release 1.3: the tape-out base
+------------------------------
+
+Releases 1.0 to 1.2 hold no spare cells, so a change after tape-out would
+need new base masks. Release 1.3 is release 1.1's design at 0.8 GHz, laid out
+again from synthesis at both levels with groups of spare cells, so that a
+later fix can be made in the metal layers alone. For the cluster it is
+release 1.1: the same RTL, register map, latencies, throughput and bench, in
+release 1.0's outline, pins, pin order and pin layers. Every target is the
+specification's at 1.25 ns. The variant is called the base (``spare``), it
+builds with ``make VARIANT=spare`` under ``build/spare/``, and its
+configurations are ``signoff/plu_slice_spare.toml`` and
+``signoff/yuma_plu_spare.toml``, which include release 1.0's limits.
+
+What is kept
+~~~~~~~~~~~~
+
+============================== ============================================
+Item                           How it is kept
+============================== ============================================
+RTL, register map, latencies   release 1.1's sources (make's patched copy),
+                               proved equal to the netlists by the
+                               sign-off's equivalence checks
+top outline, pins, pin order,  pins placed from the tables of release 1.0's
+pin layers                     routed views (``flow/900/*/pins.tcl``); the
+                               frozen check of both configurations
+slice outline, placements,     release 1.0's floorplan scripts
+channels, grid, bumps
+clock entry, trunk, trees      release 1.0's scripts and settings
+36 scan chains                 release 1.0's scan scripts, with the spare
+                               flops among the stitched flops
+============================== ============================================
+
+Without the tables, the pin placer puts the pins of a new netlist elsewhere
+(run g1 moved 425 of the top's 486 pins and 73 of the slice's 84), so both
+levels read the same tables as grade 900. The base's own files are the top's
+functional constraints (``constraints/spare/``), the layout settings and
+spare scripts (``flow/spare/``), the design files ``designs/*_spare.json``,
+which name release 1.1's bench files and all its runs at 1.25 ns, and the two
+configurations. The slice keeps release 1.0's constraints.
+
+Spare group
+~~~~~~~~~~~
+
+A group is 13 RVT cells in two adjacent rows, 3.67 um wide, with its own tie
+cell. Its cells are named ``spare_g<group>_<kind><n>``, for example
+``spare_g07_nand0``, so that a later change and its frozen check find them by
+name.
+
+============= ====== ============ ==========================================
+Cell          Number Area (um2)   Use in a metal-only change
+============= ====== ============ ==========================================
+``SDFHx1``    2      0.729        a new register, already on the tree and
+                                  on a chain
+``NAND2x1``   2      0.175        glue logic
+``NOR2x1``    2      0.175        glue logic
+``AOI22x1``   1      0.146        a two-way select or a gated term
+``OAI22x1``   1      0.146        a two-way select or a gated term
+``XOR2x1``    1      0.175        a compare or a count bit
+``INVx2``     2      0.117        a polarity, or a constant 1
+``BUFx4``     1      0.102        a repeater or a stronger driver
+``TIELOx1``   1      0.044        holds the gates' inputs and the flops' D
+                                  low
+total         13     1.81
+============= ====== ============ ==========================================
+
+The gates are dont_touch, with every input on the group's tie net
+(``spare_g<group>_tie``, itself dont_touch) and their outputs open, so no
+repair sizes, moves or removes them. The flops are left free, because the
+tree builder does not take a dont_touch sink. Each spare flop has D on the
+tie net, SE on the level's ``scan_en`` and CLK on ``clk`` when it is made, so
+the tree takes it as a sink, and the scan stitching joins its SI and QN like
+every other flop's. In the functional mode it holds 0, and in shift it passes
+its chain's bits. The scan swap runs before global placement and connects SE
+only on the flops that it swaps, so the step that makes the spare flops
+connects their SE itself. A flop that a later change takes over keeps its
+clock and scan path, and only its D and QN are rewired, with a spare inverter
+where the change needs Q.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The groups of a level are made after global placement, before legalizing,
+the tree and the scan stitching (``place_spare_groups`` in
+``flow/spare/common/open.tcl``). Their number is about 1% of release 1.1's
+routed cells of the level, 16 groups (208 cells) against the slice's 19,426
+and 23 groups (299 cells) against the top's 29,515. The sites come from the
+placed registers: k-medians in Manhattan distance over the register centres,
+started from the register nearest the median and then from each register
+furthest from the centres so far, and each centre goes to the nearest place
+where both rows are free of macros with their halo, of blockages (the hold
+strips along the SRAM pin edges among them) and of fixed cells. A group is
+added at the furthest register while any register is more than 30 um from a
+group. The groups are fixed at their legal sites, so the legalizer places the
+other cells round them.
+
+In the slice the 16 groups stand between each bank's corner SRAM and the
+middle pair, in the band south of the SRAMs and along the east and west
+edges, and none stands in a hold strip. Every one of the slice's 2,554
+registers lies within 24.1 um of a group on the routed slice (run b1). Every register of the top
+stands in the port block (x from 1 to 28 um), so all 23 of the top's groups
+stand there too, beside the four ports, the crossbars and the AXI slave, and
+no spare flop hangs on a branch into a channel. Such a branch would be at
+least 212 um longer than any other from the port block's clock root, about
+97 ps of insertion or of skew. The top's 3,328 registers lie within 15.1 um
+of a group. The channels hold no spares in this release. The unit then has
+16 x 8 + 23 = 151 groups, 1,963 spare cells.
+
+Inventory and check
+~~~~~~~~~~~~~~~~~~~
+
+The step writes each level's spare inventory (instance, cell, group,
+placement origin, orientation and tie net) as it makes the groups, and the
+routed views take a copy (``plu_slice.spares.csv``, ``yuma_plu.spares.csv``),
+which the hand-off carries. The spare check (``scripts/check_spares.py``,
+``make VARIANT=spare check-spares check-spares-bad``) reads a DEF with its
+inventory and fails when a spare is missing, moved or listed nowhere, when a
+gate has a loaded output or an input off its tie net, when a flop's D is off
+the tie net, its SE off the scan enable, its CLK off the tree or its SI and
+QN off a chain, or when a register lies beyond 30 um of every group. It runs
+in CI on the placed slice and in ``make signoff`` on both routed levels, with
+its bad cases in ``tests/cases/spares/``.
+
+A metal-only change needs routing room above its group. The global route's
+guides on M2 to M5 within 5 um of each group are reported against the tracks
+of each layer (``make VARIANT=spare spare-routing``). In run b1 the busiest
+layer round a slice group is M3, at 70% at most and 48% on average, and
+round a top group M3 at 77% at most and 56% on average.
+
+Links
+~~~~~
+
+The constraints are release 1.1's, with grade 900's top-side link timing at
+release 1.0's slice budgets, so that the outside part of every placement is
+held to the one budget that the slice was built to. In release 1.0 the top's
+repair met the slice's real input path instead, and the request link kept
+only 42 ps above its worst outside part.
+
+====================== ================= ========= ====================
+Group                  Budget (outside)  Inside    Top's constraint
+====================== ================= ========= ====================
+request                930 ps in         280 ps    output delay 280 ps
+request credit         890 ps out        320 ps    input delay 320 ps
+wake                   860 ps out        350 ps    input delay 350 ps
+wake credit            820 ps in         390 ps    output delay 390 ps
+events                 860 ps out        350 ps    input delay 350 ps
+reset                  680 ps in         530 ps    output delay 530 ps
+====================== ================= ========= ====================
+
+In run b1 every group holds in all eight placements, with at least 72 ps
+between the budget and the worst outside part (wake) and 62 ps between the
+worst inside part and the rest of the cycle (wake), as the Yuma-PLU slice
+port budgets, Release 1.3, list. Settings are release 1.0's otherwise: no
+report of the base showed a cause for another.

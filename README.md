@@ -22,6 +22,36 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
+Release 1.3, the tape-out base, is release 1.1's design at 0.8 GHz laid out
+again from synthesis at both levels with 151 groups of spare cells (16 in
+each slice, 23 in the top's port block, 1,963 cells), so that a later fix can
+be made in the metal layers alone (see the Yuma-PLU plan, Release 1.3: the
+tape-out base). It keeps release 1.0's outline, pins, pin order, slice
+placements, power grid and scan chains, and every target of the
+specification at 1.25 ns. It builds with `make VARIANT=spare` in
+`build/spare`, from its own top constraints (`constraints/spare/`), layout
+settings and spare step (`flow/spare/`), design files and configurations
+(`signoff/plu_slice_spare.toml`, `signoff/yuma_plu_spare.toml`). Each
+level's spare inventory stands beside its routed views, and the spare check
+(`scripts/check_spares.py`) holds a layout to it. On run b1's layouts
+(`runs/b1_spare_base.rst`) the sign-off command gave SIGNOFF PASS on both
+configurations, and flat timing, the clock report, the scan shift through
+all 36 chains, the four-state run, the floorplan, target and spare checks and
+the port budgets in all eight placements passed. Release 1.3 is not yet
+recorded: the clean-checkout `make signoff` of all seven configurations, the
+release runs and `make handoff RELEASE=1.3` are still to be run on the
+commit that names it.
+
+![Spare groups of the base's slice, gates in yellow and flops in red](doc/images/plu_slice_spares.png)
+
+The base's routed slice with its spare gates in yellow and spare flops in
+red, among the placed cells and the four SRAMs. The
+[port block picture](doc/images/yuma_plu_spares.png) shows the top's 23
+groups in the same colours among the port block's cells in green, and
+[the base's top](doc/images/yuma_plu_spare.png) is drawn as the picture
+above. `make VARIANT=spare doc/images/plu_slice_spares.png
+doc/images/yuma_plu_spares.png doc/images/yuma_plu_spare.png` draws them.
+
 Release 1.2 is commit 2299203, and it is signed off. It is grade 900, a second
 speed grade of release 1.1 for clusters that run the graphics clock at 900
 MHz: release 1.1's RTL, cycle for cycle, built again at both levels from
@@ -79,6 +109,10 @@ ECO's routed DEF against release 1.0's.
 Targets and results
 -------------------
 
+Release 1.3's figures come from run b1 (`runs/b1_spare_base.rst`): both
+levels of the base laid out from commit 3af0144's files, flat timing of the
+routed views, the sign-off command on both configurations and the project's
+checks. They are not yet repeated by a clean-checkout `make signoff`.
 Release 1.2's figures come from run g4 (`runs/g1_grade_900.rst`), whose
 routed views run r14 rebuilt byte for byte, and from run r14's sign-off of
 both grade configurations. Release 1.1's figures come from run r12 (`runs/r12_release_1_1.rst`):
@@ -91,28 +125,28 @@ byte. SRAM timing rests on the macros' typical-only model with 10% derates, so
 every figure that involves an SRAM is an estimate, and so are the SRAMs' power
 and the IR drop that follows from it.
 
-| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) |
-|---|---|---|---|---|
-| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps |
-| Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |2.222 ns and 10 ns, both modes timed, flat and in sign-off |
-| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |493.8 ps, 592.4 ps |
-| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |24.2 ps slow, 29.3 ps fast |
-| Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |8 cycles |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | the same |the same |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | 4.00 (3.87) |4.00 (3.87) |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | ECO top 100% and 99.7% |slice 100% and 100%, top 100% and 99.7% |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | ECO top 30 and 20 |slice 30 and 20, top 30 and 20 |
-| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | 184,923 (top 29,515) |180,835 (slice 19,170, top 27,475) |
-| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | slice unchanged |53.9% in the same outline, 57.6% routed |
-| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | unchanged, pins and pin order unchanged (frozen check) |unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) |
-| SLVT share | at most 25% | 3.00% (slice 1.60%, top 10.49%) | 3.00% (top 10.38%) |12.86% (slice 14.20%, top 5.33%) |
-| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same | VDD 1.390%, VSS 1.641% in all (slice 0.314% and 0.339%) |
-| Power in the workload | estimate, SRAMs at the specification's figure | 190.7 mW (all levels, top sign-off) | 190.7 mW | 212.6 mW at 900 MHz (slice 25.4 mW each) |
-| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) |
-| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw |
-| ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | |
-| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied |
+| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) | Release 1.3, the base (run b1) |
+|---|---|---|---|---|---|
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps | flat +62.3 ps (func, the slice input queue), +1,121.8 ps (shift); top sign-off +99.1 ps; slice sign-off +79.4 ps |
+| Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps | flat +10.6 ps at FF in both modes, +27.6 ps at SS; top +11.0 ps; slice +10.6 ps |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |2.222 ns and 10 ns, both modes timed, flat and in sign-off | 2.5 ns and 10 ns, both modes timed, flat and in sign-off |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |493.8 ps, 592.4 ps | 529.5 ps, 667.5 ps, with the 302 spare flops among the sinks |
+| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |24.2 ps slow, 29.3 ps fast | 22.8 ps slow, 34.4 ps fast |
+| Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |8 cycles | 8 cycles |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | the same |the same | the same |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | 4.00 (3.87) |4.00 (3.87) | 4.00 (3.87) |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | ECO top 100% and 99.7% |slice 100% and 100%, top 100% and 99.7% | slice 100% and 100%, top 100% and 99.7% |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | ECO top 30 and 20 |slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
+| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | 184,923 (top 29,515) |180,835 (slice 19,170, top 27,475) | 187,041 (slice 19,549, top 30,649), 1,963 of them spares |
+| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | slice unchanged |53.9% in the same outline, 57.6% routed | 53.8% in the same outline, 58.2% routed |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | unchanged, pins and pin order unchanged (frozen check) |unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) | unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) |
+| SLVT share | at most 25% | 3.00% (slice 1.60%, top 10.49%) | 3.00% (top 10.38%) |12.86% (slice 14.20%, top 5.33%) | 3.78% (slice 1.95%, top 13.10%) |
+| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same | VDD 1.390%, VSS 1.641% in all (slice 0.314% and 0.339%) | VDD 1.221%, VSS 1.467% in all (slice 0.280% and 0.303%) |
+| Power in the workload | estimate, SRAMs at the specification's figure | 190.7 mW (all levels, top sign-off) | 190.7 mW | 212.6 mW at 900 MHz (slice 25.4 mW each) | 190.2 mW (slice 22.7 mW each) |
+| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) | release 1.0's budgets hold in all eight placements, least margin 62 ps |
+| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw |
+| ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | | |
+| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; not yet in a clean-checkout `make signoff` |
 
 Status
 ------
@@ -137,8 +171,17 @@ budget constraints, the closure of both levels (runs g0 to g4), the whole
 sign-off of both of its configurations in the same `make signoff` run as
 releases 1.0 and 1.1, flat timing, the clock report, the scan shift and the
 four-state run on its routed views, its port budgets in all eight
-placements, and its hand-off folder. The pending list (`signoff/pending`) is
-empty.
+placements, and its hand-off folder. For release 1.3 (the base): its
+constraints, settings, spare step, design files and configurations, the spare
+check with its bad cases, the layout of both levels with their spare groups
+(runs b0 and b1), SIGNOFF PASS of both configurations on run b1's views, and
+flat timing, the clock report, the scan shift, the four-state run, the
+floorplan, target and spare checks and the port budgets on those views.
+
+Open for release 1.3: `make signoff` from a clean checkout of all seven
+configurations, the release runs (`--release`) and `make handoff
+RELEASE=1.3` on the commit that names the release. The pending list
+(`signoff/pending`) is empty.
 
 Known weaknesses, none of which fails a check:
 
@@ -195,6 +238,19 @@ Known weaknesses, none of which fails a check:
   810, 810 and 894 flops), since the top was laid out again.
 - Grade 900's GDS, like every merged GDS of the project, differs from one
   build to the next in the dates that its header and cell records hold.
+- The base's insertion through the AXI divider is 667.5 ps, 37.8 ps more
+  than release 1.1's and 47.5 ps below the limit; its cause was not traced
+  (run b1).
+- The base's channels hold no spare cells, so a metal-only change to a link
+  repeater would use a group in the port block or in a slice. The routing
+  room round each group is a count of the global route's guides against the
+  tracks, not a trial of a change; the busiest layer is M3, at up to 77% round
+  a top group (run b1).
+- The base's link budgets are held by the top's layout constraints and
+  measured by flat timing, as grade 900's are.
+- The spare check accepts a spare flop whose scan enable passes through an
+  even number of inverters, since the repair inserts inverter pairs on
+  `scan_en`.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS on every configuration and a passing `make signoff`
@@ -204,10 +260,10 @@ Documents
 ---------
 
 | Document | Content |
-|---|---|
+|---|---|---|
 | doc/interface.rst | ports, encodings, hash, lock semantics, ordering, resets, registers, and release 1.1's register |
-| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets, RTL freeze, the ECO of release 1.1, grade 900 |
-| doc/budgets.rst | the slice's port budgets and their derivation from the top's flat timing, for release 1.0 and grade 900 |
+| doc/plan.rst | units, floorplan, clocking, power, scan, derived sizes and budgets, RTL freeze, the ECO of release 1.1, grade 900, the tape-out base with its spare groups |
+| doc/budgets.rst | the slice's port budgets and their derivation from the top's flat timing, for release 1.0, grade 900 and the base |
 | doc/bus_plan.rst | every request and wake bus: stations, layers, repeater sites, flat slack |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/integration.rst | for the chip: outline and pins, orientations, routing over the unit and its halo, supply and bumps, clock entry, port budgets, resets, `axi_phase`, scan, hand-off views, known weaknesses |
@@ -222,15 +278,17 @@ tools/README.rst), GNU make, Python 3, Verilator, KLayout, rumur for the Murphi
 models, and the sign-off command `signoff`, which is the project's sign-off.
 
 | Command | What it does |
-|---|---|
-| `make ci` | the test command: lock, model tests of both releases, function checks of both levels, of release 1.1 and of grade 900's two configurations (lock, design, bench, coverage, and the slices' mutants), the saturation benches of both releases, the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, the four-state reset run and its bad cases, the pool case sent in another allowed order, which must fail on its aim, and grade 900's slice through detailed placement with its equivalence check and the early sign-off of both its levels |
+|---|---|---|
+| `make ci` | the test command: lock, model tests of both releases, function checks of both levels, of release 1.1 and of the two configurations of grade 900 and of the base (lock, design, bench, coverage, and the slices' mutants), the saturation benches of both releases, the slice through detailed placement, its equivalence with the RTL, early sign-off of both levels, the placed-design check and its bad cases, the scan shift of the placed slice and its bad cases, the four-state reset run and its bad cases, the pool case sent in another allowed order, which must fail on its aim, and for grade 900 and the base their function checks and each slice through detailed placement with its equivalence check and the early sign-off of both levels, the base's placed slice also through the spare check and its bad cases |
 | `make` | both levels to routed views and GDS, and the pictures |
 | `make final-yuma_plu` | both levels of release 1.0 to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
 | `make eco-pool_short_events` | release 1.1's ECO on release 1.0's routed top, step by step, to DEF, netlist, SPEF, SDC and the merged GDS |
-| `make signoff` | every level from a clean checkout to GDS, release 1.0's top, the ECO's and both levels of grade 900, the sign-off command on all five configurations, and the project's own checks on the three tops |
+| `make signoff` | every level from a clean checkout to GDS, release 1.0's top, the ECO's and both levels of grade 900 and of the base, the sign-off command on all seven configurations, and the project's own checks on the four tops, the spare check among them |
 | `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from release 1.0's routed views (`FLAT_VIEWS=eco` for the ECO's, with `make eco-clocks`) |
 | `make handoff` | release 1.1's hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the patched RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks; `RELEASE=1.0` builds release 1.0's into `build/handoff-1.0` |
 | `make GRADE=900 goal` | a goal for grade 900 in `build/900`, such as `final-yuma_plu`, `flat-timing flat-clocks bus-plan` or `signoff-yuma_plu` |
+| `make VARIANT=spare goal` | a goal for the base in `build/spare`, such as `final-yuma_plu`, `check-spares check-spares-bad`, `spare-routing` or `signoff-yuma_plu` |
+| `make handoff RELEASE=1.3` | release 1.3's hand-off folder `build/spare/handoff-1.3`, from the base's own slice and top, with both spare inventories |
 | `make handoff RELEASE=1.2` | release 1.2's hand-off folder `build/900/handoff-1.2`, from the grade's own slice and top, with every SDC at 1.111 and 2.222 ns |
 | `make bench-saturation eco-bench-saturation` | the saturation bench of each release |
 | `make model` | the two Murphi models, outside CI |
