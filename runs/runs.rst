@@ -374,3 +374,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 180,835 cells (grade 900)
      - `Release 1.2 <r14_release_1_2.rst>`_
+   * - b0
+     - 3af0144 with group counts from the placed cells
+     - both, base
+     - synthesis to GDS of both levels
+     - +53.4 slice, +19.8 top (router)
+     - 0
+     - +9.5 slice, +11.4 top (router)
+     - 0
+     - 0
+     - 15 and 17 spare groups
+     - `The tape-out base <b1_spare_base.rst>`_
+   * - b1
+     - 3af0144
+     - both, base
+     - synthesis to GDS of both levels, flat timing, sign-off of both levels, own checks
+     - +62.3 flat, +79.4 slice, +99.1 top
+     - 0
+     - +10.6 flat, +10.6 slice, +11.0 top
+     - 0
+     - 0
+     - 187,041 cells, 16 and 23 spare groups
+     - `The tape-out base <b1_spare_base.rst>`_

@@ -33,6 +33,23 @@ plu_slice_900,setup_slack_ns,0.053202
 plu_slice_900,synth_cells,17336
 plu_slice_900,timed_endpoints,11000
 plu_slice_900,wire_length_um,142259
+plu_slice_spare,bench_acquire_grant_cycles,8
+plu_slice_spare,bench_hot_bank_stall_pct,86.28
+plu_slice_spare,bench_ops_per_cycle,4
+plu_slice_spare,bench_random_ops_per_cycle,3.87
+plu_slice_spare,bench_release_wake_cycles,10
+plu_slice_spare,cell_area_um2,2749.39
+plu_slice_spare,core_area_um2,10927.8
+plu_slice_spare,die_area_um2,10927.8
+plu_slice_spare,excepted_endpoints,0
+plu_slice_spare,exceptions,4
+plu_slice_spare,hold_slack_ns,0.010587
+plu_slice_spare,period_ns,1.25
+plu_slice_spare,power_mw,22.6794
+plu_slice_spare,setup_slack_ns,0.079408
+plu_slice_spare,synth_cells,17405
+plu_slice_spare,timed_endpoints,11064
+plu_slice_spare,wire_length_um,153624
 yuma_plu,bench_acquire_grant_cycles,8
 yuma_plu,bench_hot_bank_stall_pct,86.28
 yuma_plu,bench_ops_per_cycle,4
@@ -87,3 +104,21 @@ yuma_plu_pool_short_events,setup_slack_ns,0.044329
 yuma_plu_pool_short_events,synth_cells,16623
 yuma_plu_pool_short_events,timed_endpoints,14358
 yuma_plu_pool_short_events,wire_length_um,370984
+yuma_plu_spare,bench_acquire_grant_cycles,8
+yuma_plu_spare,bench_hot_bank_stall_pct,86.28
+yuma_plu_spare,bench_ops_per_cycle,4
+yuma_plu_spare,bench_random_ops_per_cycle,3.87
+yuma_plu_spare,bench_release_wake_cycles,10
+yuma_plu_spare,cell_area_um2,3822.15
+yuma_plu_spare,core_area_um2,109395
+yuma_plu_spare,die_area_um2,109395
+yuma_plu_spare,excepted_endpoints,28
+yuma_plu_spare,exceptions,8
+yuma_plu_spare,hold_slack_ns,0.011041
+yuma_plu_spare,max_delays_ns,1.25
+yuma_plu_spare,period_ns,1.25
+yuma_plu_spare,power_mw,190.203
+yuma_plu_spare,setup_slack_ns,0.099058
+yuma_plu_spare,synth_cells,16623
+yuma_plu_spare,timed_endpoints,14450
+yuma_plu_spare,wire_length_um,373646
