@@ -53,6 +53,9 @@ endif
 release_cases = $(strip $(foreach name,$(sort $(notdir $(wildcard $(1)/$(2) $(if $(VARIANT),$(1)/$(VARIANT)/$(2))))),\
 	$(firstword $(if $(VARIANT),$(wildcard $(1)/$(VARIANT)/$(name))) $(1)/$(name))))
 
+RELEASE_FLAT_DIR ?= $(BUILD)/flat/$(RELEASE_VIEWS)
+HANDOFF_DIR ?= $(BUILD)/$(HANDOFF_NAME)
+
 # views: place (wires estimated from placement, ideal clocks), final (the routed views of
 # each level), eco (the ECO's routed top on the routed slices), signoff (the sign-off
 # runs' own extraction under their --out folders) or handoff (the files of the hand-off
