@@ -74,6 +74,32 @@ select), hold +10.6 ps fast (``u_req_xbar.g_slice[7].credit_returned`` to
 hold +10.6 ps. Every link group held its budget in all eight placements with
 at least 62 ps on each side (Yuma-PLU slice port budgets, Release 1.3).
 
+By class, in the functional mode (setup at the slow corner, hold at the fast
+and the slow corner; a class's worst path and its end):
+
+==================================== ======== ========= ========= ==============================================
+Class                                Setup    Hold fast Hold slow Worst setup end
+==================================== ======== ========= ========= ==============================================
+slice input queue, issue select      +62.3                        ``u_slice0/u_queue.entry[474]``
+update loop, state SRAM inputs       +71.8    +17.0     +98.9     ``u_slice1/u_bank0.u_state.u_macro/addr_in[6]``
+waiter SRAM inputs                   +114.4   +21.2     +102.1    ``u_slice0/u_bank0.u_waiter.u_macro/wd_in[24]``
+request input step                   +97.9    +32.5     +27.6     ``u_port0.head_slice[0]``
+request crossbar, link registers              +10.6               (hold: ``u_req_xbar.link_data[265]``)
+wake outputs                         +218.4   +41.7     +161.2    ``wake1_data[0]``
+ready outputs                        +233.3   +41.4     +155.2    ``req2_ready``
+counters in ``u_axi``                +225.8   +47.0     +112.1    ``u_axi.pool_short_events[5]``
+``axi_phase``                        +147.2   +43.1     +58.2     ``u_clock_reset.phase_mismatch``
+AXI inputs, on ``axi_clk``           +642.7   +102.9    +207.9    ``u_axi.write_strobe[0]``
+resets, bounded to 1,250 ps          +1,246.1                     ``u_clock_reset.u_main_sync.u_stage1``
+==================================== ======== ========= ========= ==============================================
+
+Release 1.1's worst path, the new counter's carry (+22.5 ps flat), is
++225.8 ps in the base, since the top was synthesized afresh and the adder
+came out of faster cells, as in grade 900. The least hold of the whole run,
++10.6 ps, runs from the request crossbar's credit register of ``u_slice7``
+to one of its link registers, within the top's hold aim of 8 ps and its
+margin.
+
 ::
 
     func   slow         62.3        0.0       27.6        0.0      0  pass
