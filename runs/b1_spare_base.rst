@@ -150,9 +150,10 @@ synthesized and laid out again, so most of the other differences come from
 the new layouts and not from the spares: the slice's cell area fell by 2 um2
 with 29 um2 of spares in it, and setup rose at both levels. The spare flops
 add 32 sinks to each slice and 46 to the top. The insertion through the AXI
-divider rose by 37.8 ps, to 47.5 ps below its limit. Its cause was not traced,
-since the AXI registers' paths meet with room in flat timing and in the
-sign-off; it is listed among the open items.
+divider rose by 37.8 ps, to 47.5 ps below its limit. Its cause was not traced
+in this run, since the AXI registers' paths meet with room in flat timing and
+in the sign-off; run r17 traced it to two more buffer levels under the AXI
+clock gate (``runs/r17_release_1_3.rst``).
 
 What was not checked
 --------------------

@@ -396,3 +396,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 187,041 cells, 16 and 23 spare groups
      - `The tape-out base <b1_spare_base.rst>`_
+   * - r17
+     - 4dc5049, release 1.3
+     - both, ECO, grade 900, base
+     - make signoff: release 1.0's levels, the ECO and both levels of grade 900 and of the base, seven sign-off runs, own checks on four tops; release runs on all seven configurations; make handoff for release 1.3
+     - +99.1 base top, +79.4 base slice, +62.3 flat (base); releases 1.0 to 1.2 as before
+     - 0
+     - +11.0 base top, +10.6 base slice, +10.6 flat (base)
+     - 0
+     - 0
+     - 187,041 cells, 1,963 spares (base)
+     - `Release 1.3 <r17_release_1_3.rst>`_

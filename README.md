@@ -22,8 +22,9 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.3, the tape-out base, is release 1.1's design at 0.8 GHz laid out
-again from synthesis at both levels with 151 groups of spare cells (16 in
+Release 1.3 is the commit that adds run r17's record, and it is signed off.
+It is the tape-out base, release 1.1's design at 0.8 GHz laid out again from
+synthesis at both levels with 151 groups of spare cells (16 in
 each slice, 23 in the top's port block, 1,963 cells), so that a later fix can
 be made in the metal layers alone (see the Yuma-PLU plan, Release 1.3: the
 tape-out base). It keeps release 1.0's outline, pins, pin order, slice
@@ -33,14 +34,18 @@ specification at 1.25 ns. It builds with `make VARIANT=spare` in
 settings and spare step (`flow/spare/`), design files and configurations
 (`signoff/plu_slice_spare.toml`, `signoff/yuma_plu_spare.toml`). Each
 level's spare inventory stands beside its routed views, and the spare check
-(`scripts/check_spares.py`) holds a layout to it. On run b1's layouts
-(`runs/b1_spare_base.rst`) the sign-off command gave SIGNOFF PASS on both
-configurations, and flat timing, the clock report, the scan shift through
-all 36 chains, the four-state run, the floorplan, target and spare checks and
-the port budgets in all eight placements passed. Release 1.3 is not yet
-recorded: the clean-checkout `make signoff` of all seven configurations, the
-release runs and `make handoff RELEASE=1.3` are still to be run on the
-commit that names it.
+(`scripts/check_spares.py`) holds a layout to it. The base was closed in run
+b1 (`runs/b1_spare_base.rst`). In run r17 (`runs/r17_release_1_3.rst`)
+`make signoff` rebuilt releases 1.0 and 1.1, grade 900 and the base from a
+clean checkout and gave SIGNOFF PASS on all seven configurations, with every
+project check passing on the four tops: for the base, flat timing, the clock
+report, the scan shift through all 36 chains, the four-state run and the
+floorplan, target and spare checks, and the port budgets in all eight
+placements. The base's figures came out as run b1's, and the routed views of
+releases 1.0, 1.1 and 1.2 came out byte for byte as those built from release
+1.2's commit, but for the dates that a merged GDS holds. The sign-off
+command's release runs passed on all seven configurations, and `make handoff
+RELEASE=1.3` built release 1.3's hand-off folder.
 
 ![Spare groups of the base's slice, gates in yellow and flops in red](doc/images/plu_slice_spares.png)
 
@@ -112,7 +117,8 @@ Targets and results
 Release 1.3's figures come from run b1 (`runs/b1_spare_base.rst`): both
 levels of the base laid out from commit 3af0144's files, flat timing of the
 routed views, the sign-off command on both configurations and the project's
-checks. They are not yet repeated by a clean-checkout `make signoff`.
+checks. Run r17 (`runs/r17_release_1_3.rst`), the clean-checkout `make
+signoff` of commit 4dc5049, repeated them figure for figure.
 Release 1.2's figures come from run g4 (`runs/g1_grade_900.rst`), whose
 routed views run r14 rebuilt byte for byte, and from run r14's sign-off of
 both grade configurations. Release 1.1's figures come from run r12 (`runs/r12_release_1_1.rst`):
@@ -125,7 +131,7 @@ byte. SRAM timing rests on the macros' typical-only model with 10% derates, so
 every figure that involves an SRAM is an estimate, and so are the SRAMs' power
 and the IR drop that follows from it.
 
-| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) | Release 1.3, the base (run b1) |
+| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) | Release 1.3, the base (runs b1, r17) |
 |---|---|---|---|---|---|
 | Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps | flat +62.3 ps (func, the slice input queue), +1,121.8 ps (shift); top sign-off +99.1 ps; slice sign-off +79.4 ps |
 | Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps | flat +10.6 ps at FF in both modes, +27.6 ps at SS; top +11.0 ps; slice +10.6 ps |
@@ -146,7 +152,7 @@ and the IR drop that follows from it.
 | Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) | release 1.0's budgets hold in all eight placements, least margin 62 ps |
 | DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw |
 | ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | | |
-| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; not yet in a clean-checkout `make signoff` |
+| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; release runs 30 and 32 |
 
 Status
 ------
@@ -174,14 +180,13 @@ four-state run on its routed views, its port budgets in all eight
 placements, and its hand-off folder. For release 1.3 (the base): its
 constraints, settings, spare step, design files and configurations, the spare
 check with its bad cases, the layout of both levels with their spare groups
-(runs b0 and b1), SIGNOFF PASS of both configurations on run b1's views, and
-flat timing, the clock report, the scan shift, the four-state run, the
-floorplan, target and spare checks and the port budgets on those views.
+(runs b0 and b1), SIGNOFF PASS of both configurations, flat timing, the
+clock report, the scan shift, the four-state run, the floorplan, target and
+spare checks and the port budgets, the clean-checkout `make signoff` of all
+seven configurations with the release runs (run r17), and release 1.3's
+hand-off folder.
 
-Open for release 1.3: `make signoff` from a clean checkout of all seven
-configurations, the release runs (`--release`) and `make handoff
-RELEASE=1.3` on the commit that names the release. The pending list
-(`signoff/pending`) is empty.
+Nothing is open. The pending list (`signoff/pending`) is empty.
 
 Known weaknesses, none of which fails a check:
 
@@ -239,8 +244,9 @@ Known weaknesses, none of which fails a check:
 - Grade 900's GDS, like every merged GDS of the project, differs from one
   build to the next in the dates that its header and cell records hold.
 - The base's insertion through the AXI divider is 667.5 ps, 37.8 ps more
-  than release 1.1's and 47.5 ps below the limit; its cause was not traced
-  (run b1).
+  than release 1.1's and 47.5 ps below the limit, because the tree builder
+  put two more buffer levels, each of fanout one, under the AXI clock gate
+  (run r17). It was left as it is.
 - The base's channels hold no spare cells, so a metal-only change to a link
   repeater would use a group in the port block or in a slice. The routing
   room round each group is a count of the global route's guides against the
