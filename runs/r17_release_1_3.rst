@@ -2,8 +2,9 @@ Release 1.3
 ===========
 
 Release 1.3 is the tape-out base (Yuma-PLU plan, Release 1.3: the tape-out
-base). Its commit is the one that adds this record; it differs from run
-r17's commit 4dc5049 only in the run records and the README. Run r17 ran
+base). It is commit a57aa88, which differs from run r17's commit 4dc5049
+only in the run records and the README; the sections on the hand-off and on
+what went unchecked were added after it. Run r17 ran
 ``make signoff`` from a clean checkout of commit 4dc5049, beside the locked
 limits, with the router at eight threads and an empty build folder. It
 rebuilt release 1.0's two levels, release 1.1's ECO, both levels of grade 900
@@ -123,3 +124,45 @@ against ``runs/signoff.csv``), and the base's frozen checks (4 of 4 items at
 each level), the top's levels check and its faults check passed. The release
 runs took 16 to 18 minutes at a slice and 35 to 40 minutes at a top, most of
 it in the mutants and the DRC deck.
+
+Hand-off
+--------
+
+``make handoff RELEASE=1.3`` built release 1.3's folder
+``build/spare/handoff-1.3`` from run r17's build, from a checkout of release
+1.3's commit a57aa88, in 3 minutes 44 seconds. Its manifest lists 26 files,
+among them both spare inventories, and every read-back check passed: the
+checker proved the flat netlist equal to release 1.1's RTL on the slice's
+module and on the top's (exit 0 for both), the folder's flat timing repeated
+the build's figures, the unit's LEF and Liberty views passed their checks
+against the base's routed top, and 24 bad cases were rejected, among them a
+missing slice inventory and an unparsed row of the top's.
+
+.. code-block:: text
+
+    equivalence of plu_slice in the flat netlist: exit 0
+    equivalence of yuma_plu in the flat netlist: exit 0
+    func   slow         62.3        0.0       27.6        0.0      0  pass
+    func   fast        278.7        0.0       10.6        0.0      0  pass
+    shift  slow       1121.8        0.0       28.4        0.0      0  pass
+    shift  fast       1185.6        0.0       10.6        0.0      0  pass
+    26 files in the manifest of commit a57aa88ae5eb5e9d143a0293d3c0df77e53d71ca
+    handoff folder build/spare/handoff-1.3: pass
+    every hand-off step passed
+
+From the same checkout and build, ``make handoff RELEASE=1.2``, ``make
+handoff`` (release 1.1) and ``make handoff RELEASE=1.0`` still built the
+folders of releases 1.2, 1.1 and 1.0, each ending with "every hand-off step
+passed" (3 to 5 minutes each). CI (``.ci/run`` with an empty HOME) passed on
+commit a57aa88 in 9 minutes 41 seconds, beside the DRC draws of run d2.
+
+What went unchecked
+-------------------
+
+Every item of run r12's and run r14's records that went unchecked stays so.
+The base's sign-off DRC drew one set of windows at each level in run r17;
+run d2 (``runs/d2_base_drc_draws.rst``) drew five more a level, and the
+windows that none of the six draws took are unchecked. Only the placement R0
+of the base was signed off. The base's link budgets are measured by flat
+timing, which the sign-off command does not run. SRAM timing, power and IR
+drop rest on the macros' typical-only model and are estimates.

@@ -407,3 +407,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 187,041 cells, 1,963 spares (base)
      - `Release 1.3 <r17_release_1_3.rst>`_
+   * - d2
+     - 4dc5049, run r17's base
+     - both, base
+     - five further sign-off DRC draws of each level
+     -
+     -
+     -
+     -
+     - 0 beyond stock classes
+     -
+     - `Further DRC draws on the base <d2_base_drc_draws.rst>`_

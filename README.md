@@ -22,8 +22,7 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.3 is the commit that adds run r17's record, and it is signed off.
-It is the tape-out base, release 1.1's design at 0.8 GHz laid out again from
+Release 1.3 is commit a57aa88, and it is signed off. It is the tape-out base, release 1.1's design at 0.8 GHz laid out again from
 synthesis at both levels with 151 groups of spare cells (16 in
 each slice, 23 in the top's port block, 1,963 cells), so that a later fix can
 be made in the metal layers alone (see the Yuma-PLU plan, Release 1.3: the
@@ -150,7 +149,7 @@ and the IR drop that follows from it.
 | Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same | VDD 1.390%, VSS 1.641% in all (slice 0.314% and 0.339%) | VDD 1.221%, VSS 1.467% in all (slice 0.280% and 0.303%) |
 | Power in the workload | estimate, SRAMs at the specification's figure | 190.7 mW (all levels, top sign-off) | 190.7 mW | 212.6 mW at 900 MHz (slice 25.4 mW each) | 190.2 mW (slice 22.7 mW each) |
 | Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) | release 1.0's budgets hold in all eight placements, least margin 62 ps |
-| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw |
+| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw and five further draws a level (run d2) |
 | ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | | |
 | Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; release runs 30 and 32 |
 
@@ -199,7 +198,8 @@ Known weaknesses, none of which fails a check:
   (run r5).
 - Each draw of the sign-off DRC runs the deck on 221 of the top's 1,104
   windows and 36 of the slice's 121. The windows that none of the six draws
-  of each level took are unchecked (run d1).
+  of each level took are unchecked (run d1 for release 1.0, run d2 for the
+  base).
 - The bench's random pool churn keeps each bank's waiters under a bound that
   holds in every order the interface allows, but how close the real pools come
   to full is not seen at the ports. The directed pool cases wait until the
@@ -257,6 +257,11 @@ Known weaknesses, none of which fails a check:
 - The spare check accepts a spare flop whose scan enable passes through an
   even number of inverters, since the repair inserts inverter pairs on
   `scan_en`.
+- Some code stands twice: the spare check's loop over its bad cases in the
+  Makefile repeats those of the floorplan, scan and unit LEF checks, and
+  `flow/spare/common/open.tcl` holds its search for the register furthest
+  from a group twice. They were left as they ran in release 1.3's sign-off,
+  to be joined in the next change to those files.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS on every configuration and a passing `make signoff`
