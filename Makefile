@@ -79,6 +79,28 @@ $(ECO_SOURCE)/applied: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied
 
+# metal-only ECO on the base (Yuma-PLU plan, release 1.4)
+# Its RTL, bench and model patches are applied after release 1.1's, to a copy
+# of release 1.1's patched sources.
+METAL_ECO := illegal_op_flag
+METAL_ECO_SOURCE := $(MAIN_BUILD)/eco/$(METAL_ECO)/source
+METAL_ECO_PATCHES := $(sort $(wildcard eco/$(METAL_ECO)/*.patch))
+METAL_ECO_RTL_FILES := $(patsubst rtl/%,$(METAL_ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+$(METAL_ECO_SOURCE)/applied: $(ECO_SOURCE)/applied $(call content,$(METAL_ECO_PATCHES))
+	rm -rf $(METAL_ECO_SOURCE)
+	mkdir -p $(METAL_ECO_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(METAL_ECO_SOURCE)/
+	for patch in $(METAL_ECO_PATCHES); do \
+		patch -d $(METAL_ECO_SOURCE) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(METAL_ECO_RTL_FILES): $(METAL_ECO_SOURCE)/applied ;
+
+.PHONY: metal-eco-source
+metal-eco-source: $(METAL_ECO_SOURCE)/applied
+
 # A variant synthesizes release 1.1's sources.
 ifneq ($(VARIANT),)
 SYNTH_FILES_plu_slice := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL_FILES))

@@ -11,8 +11,9 @@ contains the shared port logic and eight instances of the lock slice
 slave on AXI4-Lite sets the region origin and reads status.
 
 This document specifies what is seen at the ports and registers of both levels.
-It holds for releases 1.0 and 1.1, which differ only in one control register
-(`Release 1.1`_). Widths, op codes and packed structures are defined in the
+It holds for releases 1.0 to 1.4. Releases 1.0 and 1.1 differ only in one
+control register (`Release 1.1`_), releases 1.2 and 1.3 are release 1.1's
+design, and release 1.4 adds one flag and one field (`Release 1.4`_). Widths, op codes and packed structures are defined in the
 shared package ``plu_pkg``, and the bit positions given here are those of that
 package.
 
@@ -571,6 +572,10 @@ delivered was performed before every request accepted after that wake.
      - The clear wins, and the increments of that cycle are lost.
    * - Sticky flag set and clear in the same cycle
      - The set wins.
+   * - Illegal request and ``ILLEGAL_OPS`` clear in the same cycle
+     - The clear wins in ``ILLEGAL_OPS``, and the request is not counted. In
+       release 1.4 the request still sets ``STATUS.ILLEGAL_OP`` at that edge
+       (`Release 1.4`_).
 
 
 Waiter pool short
@@ -863,3 +868,82 @@ Access    Release 1.0                  Release 1.1
 Read      SLVERR, data 0               OKAY, the count
 Write     SLVERR, ignored              OKAY, clears the count
 ========= ============================ =================================
+
+
+Release 1.4
+-----------
+
+Release 1.4 adds a sticky flag for illegal requests to ``STATUS`` and the
+layout's metal revision to ``PARAMS``. ``STATUS.POOL_SHORT`` and
+``STATUS.PHASE_MISMATCH`` let software poll one register for trouble, but
+before release 1.4 an illegal request showed only in ``ILLEGAL_OPS``, a count
+that software must compare with the value it last read. Nothing else in the
+register map, the ports, the protocols or the latencies changes, and the rest
+of this document holds for release 1.4 as for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 22 35 20
+
+   * - Offset
+     - Name
+     - Field
+     - Access
+     - Reset
+   * - 0x004
+     - ``STATUS``
+     - [2] ``ILLEGAL_OP``, sticky
+     - RW1C, as bits 0 and 1
+     - 0, by ``rst_n`` alone
+   * - 0x018
+     - ``PARAMS``
+     - [15:8] ``METAL_REV``
+     - RO
+     - 1 in release 1.4
+
+Set rule. ``ILLEGAL_OP`` is set at the ``clk`` edge at which an illegal
+request of any port (op code 11, `Core request`_) reaches ``ILLEGAL_OPS``:
+the edge at which the count takes it, and equally the edge at which the count
+would take it but is saturated, or at which a clear of ``ILLEGAL_OPS`` wins
+over it and the count loses it. Every illegal request therefore sets the
+flag, whatever happens to it in the count.
+
+Clear rule. A write to ``STATUS`` with bit 2 set clears the flag at the
+``clk`` edge t at which the slave raises ``s_axi_bvalid`` for it, as for bits
+0 and 1. If an illegal request reaches ``ILLEGAL_OPS`` at the same edge t, the
+set wins and the flag stays 1.
+
+What each write leaves:
+
+================================ ==========================================
+Write                            Effect on the flags and counts
+================================ ==========================================
+``STATUS`` with bit 2 alone      Clears ``ILLEGAL_OP``; bits 0 and 1,
+                                 ``POOL_SHORT_BANKS`` and ``ILLEGAL_OPS``
+                                 unchanged
+``STATUS`` with bits 0 and 1     Clears those flags (and
+                                 ``POOL_SHORT_BANKS`` with bit 0);
+                                 ``ILLEGAL_OP`` unchanged
+``ILLEGAL_OPS``, any data        Clears the count; ``ILLEGAL_OP`` unchanged
+================================ ==========================================
+
+Resets. The flag is reset to 0 by ``rst_n`` alone. ``axi_rst_n`` alone leaves
+it unchanged, as it leaves the other registers (`Resets`_).
+
+Reads. A read of ``STATUS`` returns the flag in bit 2 as sampled in the cycle
+in which the slave samples the register (`Resets`_), and the read data then
+stay unchanged while ``s_axi_rvalid`` is high, also when the flag sets while
+the master holds ``s_axi_rready`` low. ``PARAMS`` reads ``0x00000110`` in
+release 1.4: ``METAL_REV`` 1 in bits 15:8 and ``SLICE_QUEUE_DEPTH`` 16 in bits
+7:0.
+
+========================== ======================== ==================
+Field                      Releases 1.0 to 1.3      Release 1.4
+========================== ======================== ==================
+``STATUS[2]``              Reads 0, write ignored   ``ILLEGAL_OP``
+``PARAMS[15:8]``           Reads 0                  1
+========================== ======================== ==================
+
+``METAL_REV`` counts the revisions of the metal layers made on one set of base
+layers: release 1.4 is the first metal revision of release 1.3's base, whose
+``PARAMS[15:8]`` reads 0.
