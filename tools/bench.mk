@@ -21,3 +21,10 @@ bench-saturation:
 eco-bench-saturation: $(ECO_SOURCE)/applied
 	@echo "saturation bench on the patched RTL in $(SATURATION_DIR)/$(ECO)"
 	@$(call saturation_run,$(SATURATION_DIR)/$(ECO),$(ECO_RTL_FILES) $(addprefix $(ECO_SOURCE)/,$(SATURATION_TB)))
+
+# release 1.4's patched RTL with its own copy of the bench
+.PHONY: metal-eco-bench-saturation
+metal-eco-bench-saturation: $(METAL_ECO_SOURCE)/applied
+	@echo "saturation bench on release 1.4's RTL in $(SATURATION_DIR)/$(METAL_ECO)"
+	@$(call saturation_run,$(SATURATION_DIR)/$(METAL_ECO),$(METAL_ECO_RTL_FILES) \
+		$(addprefix $(METAL_ECO_SOURCE)/,$(SATURATION_TB)))

@@ -64,6 +64,12 @@ handoff_equiv_rtl_yuma_plu = $(ECO_RTL_FILES)
 ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 handoff_equiv_hints_yuma_plu = $(BUILD)/yuma_plu/synth
 HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(BUILD)/yuma_plu/synth/yuma_plu.v
+else ifeq ($(RELEASE),1.4)
+# release 1.4's top is the base's gates with the patch on spares, proved
+# against release 1.4's RTL
+handoff_equiv_rtl_yuma_plu = $(METAL_ECO_RTL_FILES)
+handoff_equiv_hints_yuma_plu = $(METAL_ECO_SYNTH) $(BUILD)/yuma_plu/synth
+HANDOFF_EQUIV_INPUTS = $(METAL_ECO_SOURCE)/applied $(METAL_ECO_SYNTH)/yuma_plu.v $(BUILD)/yuma_plu/synth/yuma_plu.v
 else
 handoff_equiv_hints_yuma_plu = $(ECO_DIR)/synth $(BUILD)/yuma_plu/synth
 HANDOFF_EQUIV_INPUTS := $(ECO_SOURCE)/applied $(ECO_DIR)/synth/yuma_plu.v
@@ -132,9 +138,11 @@ HANDOFF_VIEWS = \
 	$(call handoff_view,budgets.rst,plu_slice,doc,doc/budgets.rst) \
 	$(call handoff_view,bus_plan.rst,yuma_plu,doc,doc/bus_plan.rst) \
 	$(call handoff_view,bus_plan.txt,yuma_plu,bus-plan,$(RELEASE_FLAT_DIR)/bus_plan.txt) \
-	$(if $(filter 1.3,$(RELEASE)),\
+	$(if $(filter 1.3 1.4,$(RELEASE)),\
 		$(call handoff_view,plu_slice.spares.csv,plu_slice,final-plu_slice,$(SLICE_FINAL)/plu_slice.spares.csv) \
-		$(call handoff_view,yuma_plu.spares.csv,yuma_plu,final-yuma_plu,$(TOP_FINAL)/yuma_plu.spares.csv))
+		$(call handoff_view,yuma_plu.spares.csv,yuma_plu,$(RELEASE_TOP_TARGET),$(RELEASE_TOP_FINAL)/yuma_plu.spares.csv)) \
+	$(if $(filter 1.4,$(RELEASE)),\
+		$(call handoff_view,masks.txt,yuma_plu,check-masks,$(METAL_ECO_FINAL)/masks.txt))
 
 # clock periods that every SDC of the folder must give, by level and mode
 # A longer period than the release's only adds slack, so the folder's flat

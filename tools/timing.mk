@@ -30,12 +30,22 @@ RELEASE_TOP_TARGET := final-yuma_plu
 RELEASE_VIEWS := final
 RELEASE_UNIT_DIR := $(BUILD)/yuma_plu/unit
 HANDOFF_NAME ?= handoff-$(RELEASE)
+else ifeq ($(RELEASE),1.4)
+RELEASE_TOP_FINAL = $(METAL_ECO_FINAL)
+RELEASE_TOP_DB = $(METAL_ECO_FINAL)/yuma_plu.odb
+RELEASE_TOP_TARGET := eco-illegal_op_flag
+RELEASE_VIEWS := eco
+RELEASE_UNIT_DIR = $(METAL_ECO_DIR)/unit
+RELEASE_FLAT_DIR = $(BUILD)/flat/illegal_op_flag
+HANDOFF_NAME ?= handoff-1.4
 else
-$(error RELEASE is $(RELEASE), and only 1.0, 1.1, 1.2 and 1.3 are known)
+$(error RELEASE is $(RELEASE), and only 1.0 to 1.4 are known)
 endif
 ifneq ($(VARIANT),)
 ifneq ($(RELEASE),$(call release_of_variant,$(VARIANT)))
+ifneq ($(VARIANT) $(RELEASE),spare 1.4)
 $(error variant $(VARIANT) builds release $(call release_of_variant,$(VARIANT)), not $(RELEASE))
+endif
 endif
 endif
 
