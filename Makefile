@@ -29,7 +29,7 @@ VARIANT ?= $(GRADE)
 ifeq ($(RELEASE),1.2)
 override VARIANT := 900
 endif
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
 override VARIANT := spare
 endif
 MAIN_BUILD := $(BUILD)
@@ -44,6 +44,11 @@ FLOW_DIR := flow/$(VARIANT)
 # levels, and open their stages with grade 900's procedures.
 PIN_TABLE_DIR := flow/900
 VARIANT_SCRIPTS := $(sort flow/900/common/open.tcl $(FLOW_DIR)/common/open.tcl)
+endif
+# Release 1.4 is the metal-only ECO on the base's top, whose views the flat
+# timing and the hand-off read as the ECO's.
+ifeq ($(RELEASE),1.4)
+ECO_VIEWS = $(BUILD)/eco/illegal_op_flag/final
 endif
 # a variant's own constraint file where it has one, else release 1.0's
 sdc_file = $(firstword $(if $(VARIANT),$(wildcard constraints/$(VARIANT)/$(1).sdc)) constraints/$(1).sdc)
@@ -86,6 +91,11 @@ METAL_ECO := illegal_op_flag
 METAL_ECO_SOURCE := $(MAIN_BUILD)/eco/$(METAL_ECO)/source
 METAL_ECO_PATCHES := $(sort $(wildcard eco/$(METAL_ECO)/*.patch))
 METAL_ECO_RTL_FILES := $(patsubst rtl/%,$(METAL_ECO_SOURCE)/rtl/%,$(RTL_FILES))
+# its views are the base's, under the base's build folder
+METAL_ECO_DIR := $(BUILD)/eco/$(METAL_ECO)
+METAL_ECO_SYNTH := $(METAL_ECO_DIR)/synth
+METAL_ECO_LAYOUT := $(METAL_ECO_DIR)/layout
+METAL_ECO_FINAL := $(METAL_ECO_DIR)/final
 
 $(METAL_ECO_SOURCE)/applied: $(ECO_SOURCE)/applied $(call content,$(METAL_ECO_PATCHES))
 	rm -rf $(METAL_ECO_SOURCE)
@@ -164,6 +174,12 @@ $(ECO_FINAL)/yuma_plu.gds: $(call content,scripts/def2gds.py) $(ECO_FINAL)/yuma_
 		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef" \
 		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
 		> $(ECO_FINAL)/logs/gds.log 2>&1 || (tail $(ECO_FINAL)/logs/gds.log; exit 1)
+
+$(METAL_ECO_FINAL)/yuma_plu.gds: $(call content,scripts/def2gds.py) $(METAL_ECO_FINAL)/yuma_plu.def $(SLICE_FINAL)/plu_slice.gds
+	$(MERGE_GDS) -rd design=$(METAL_ECO_FINAL)/yuma_plu.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef" \
+		-rd gds="$(CELL_GDS) $(SLICE_FINAL)/plu_slice.gds" \
+		> $(METAL_ECO_FINAL)/gds.log 2>&1 || (tail $(METAL_ECO_FINAL)/gds.log; exit 1)
 
 # the ECO's cells at the port block's south end, against release 1.0's top
 doc/images/yuma_plu_eco.png: scripts/picture.tcl $(ECO_FINAL)/yuma_plu.def $(TOP_FINAL)/yuma_plu.def \
@@ -402,13 +418,46 @@ variant_steps = $(VARIANT_SIGNOFF_STEPS) $(if $(filter spare,$(1)),check-spares 
 SIGNOFF_VARIANT_STEPS := $(foreach variant,$(VARIANTS),\
 	$(foreach step,$(call variant_steps,$(variant)),"VARIANT=$(variant) $(step)"))
 
+# release 1.4: the metal-only ECO on the base's top, and its checks on the
+# ECO's views with the base's slices
+METAL_ECO_SIGNOFF := yuma_plu_$(METAL_ECO)
+METAL_ECO_FINAL_DIR = $(MAIN_BUILD)/spare/eco/$(METAL_ECO)/final
+METAL_ECO_VIEWS = ECO_VIEWS=$(METAL_ECO_FINAL_DIR) FLAT_DIR=$(MAIN_BUILD)/spare/flat/$(METAL_ECO)
+METAL_ECO_CHECK_INPUTS = CHECK_LEVELS=yuma_plu TOP_CHECK_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
+	TARGET_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
+	TARGET_TOP_REPORT=$(MAIN_BUILD)/spare/signoff/$(METAL_ECO_SIGNOFF)/report.json
+METAL_ECO_SCAN = $(METAL_ECO_VIEWS) SCAN_DIR=$(MAIN_BUILD)/spare/scan-$(METAL_ECO)
+METAL_ECO_RESET_X = $(METAL_ECO_VIEWS) RESET_X_ECO_DIR=$(abspath $(MAIN_BUILD))/spare/reset_x-$(METAL_ECO)
+METAL_ECO_SPARES = SPARE_LEVELS=yuma_plu SPARE_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
+	SPARE_TOP_INVENTORY=$(METAL_ECO_FINAL_DIR)/yuma_plu.spares.csv
+METAL_ECO_MASKS = MASK_BASE_GDS=$(MAIN_BUILD)/spare/yuma_plu/final/yuma_plu.gds \
+	MASK_ECO_GDS=$(METAL_ECO_FINAL_DIR)/yuma_plu.gds
+METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \
+	"scan-eco $(METAL_ECO_SCAN)" "scan-eco-bad $(METAL_ECO_SCAN)" \
+	"reset-x-eco $(METAL_ECO_RESET_X)" "reset-x-eco-bad $(METAL_ECO_RESET_X)" \
+	"check-floorplan-bad $(METAL_ECO_CHECK_INPUTS)" "check-targets $(METAL_ECO_CHECK_INPUTS)" \
+	"check-targets-bad $(METAL_ECO_CHECK_INPUTS)" "flat-timing FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
+	"flat-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "bus-plan FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
+	"eco-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "eco-clocks-bad FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
+	"check-spares $(METAL_ECO_SPARES)" "check-spares-bad $(METAL_ECO_SPARES)" \
+	"check-masks $(METAL_ECO_MASKS)" "check-masks-bad $(METAL_ECO_MASKS)"
+SIGNOFF_METAL_ECO_STEPS := $(foreach step,$(METAL_ECO_STEPS),"VARIANT=spare $(subst ",,$(step))")
+
+.PHONY: signoff-$(METAL_ECO_SIGNOFF)
+signoff-$(METAL_ECO_SIGNOFF): eco-$(METAL_ECO) metal-eco-source metal-eco-synth abstract-plu_slice
+	$(SIGNOFF) run signoff/$(METAL_ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(METAL_ECO_SIGNOFF)
+
+$(METAL_ECO_FINAL)/new_flops.txt: $(METAL_ECO_FINAL)/yuma_plu.spares.csv
+	awk -F, '$$8 ~ /^register / {print $$1}' $< > $@
+	@test -s $@ || (echo "$< marks no spare flop as used"; exit 1)
+
 # A failed step is listed with its variables, since the ECO's and the
 # variants' checks share their targets with release 1.0's.
 signoff:
 	@failed=""; \
 	for step in final-plu_slice abstract-plu_slice final-yuma_plu eco-$(ECO) \
 		signoff-plu_slice signoff-yuma_plu signoff-$(ECO_SIGNOFF) scan-final scan-final-bad \
-		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS) $(SIGNOFF_VARIANT_STEPS); do \
+		$(SIGNOFF_SCRIPTS) $(SIGNOFF_ECO_SCRIPTS) $(SIGNOFF_VARIANT_STEPS) $(SIGNOFF_METAL_ECO_STEPS); do \
 		echo "== $$step"; \
 		$(MAKE) $$step || failed="$$failed\n  $$step"; \
 	done; \

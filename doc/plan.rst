@@ -962,3 +962,131 @@ between the budget and the worst outside part (wake) and 62 ps between the
 worst inside part and the rest of the cycle (wake), as the Yuma-PLU slice
 port budgets, Release 1.3, list. Settings are release 1.0's otherwise: no
 report of the base showed a cause for another.
+
+
+Release 1.4: a metal-only ECO on the base
+-----------------------------------------
+
+Release 1.4 adds ``STATUS.ILLEGAL_OP`` and ``PARAMS.METAL_REV`` (Yuma-PLU
+interface, Release 1.4) to the base's routed top the way a change reaches a
+block after tape-out: on spare cells, in wires and vias alone. Every cell,
+filler and tap of release 1.3 stays where it is, so the base layers of a
+first lot serve release 1.4 and only the masks of M1 to M5 and V1 to V4 are
+made again. The slice is release 1.3's, views and GDS alike. The ECO is
+called ``illegal_op_flag``, builds with ``make VARIANT=spare
+eco-illegal_op_flag`` under ``build/spare/eco/illegal_op_flag/``, and its
+configuration ``signoff/yuma_plu_illegal_op_flag.toml`` includes release
+1.0's limits.
+
+What is frozen
+~~~~~~~~~~~~~~
+
+======================================== =====================================
+Item                                     Why
+======================================== =====================================
+every cell, filler and tap, in place     base layers of the first lot
+V0, V5 to V9, M6 to M9, Pad              the links, the clock trunk, the grid
+                                         and the bumps; no new mask
+clock tree, its cells and sinks          insertion and skew stay the base's
+chains, their order and lengths          the used spare flop keeps SI and QN
+ports, pins, pin order, outline          the cluster's floorplan
+======================================== =====================================
+
+The ECO may change M1 to M5 and V1 to V4 of the top. The base routes signal
+nets on M2 to M7, so a net that the patch touches can already hold wire above
+M5. Such a net is therefore tapped and not rerouted: it keeps every shape of
+the base and gains a branch.
+
+Gate patch
+~~~~~~~~~~
+
+No tool computes a functional patch, so the patch is a short gate netlist in
+``eco/illegal_op_flag/patch.v``, written in the spare group's cell kinds. The
+flag is held true in the spare flop, whose QN gives its complement to the
+hold term and the read term.
+
+============== ================================================== ===============
+Patch cell     Function                                           Cell
+============== ================================================== ===============
+set01, set23   any illegal request of ports 0 and 1, 2 and 3      NAND2x1
+set_any        no illegal request                                  NOR2x1
+status_write   STATUS write strobe, inverted                      NAND2x1
+clear          strobe and ``write_data[2]``                       NOR2x1
+hold, hold_n   flag and not clear                                 NOR2x1, INVx2
+next           reset over set over clear                          AOI22x1
+flag           the flag                                           SDFHx1
+read2_late     hold delay on the flag's read path                 BUFx4
+read2_n, read2 read value bit 2 or (STATUS select and flag)       INVx2, OAI22x1
+params         PARAMS select, two of its three terms              NAND2x1
+read8_n, read8 read value bit 8 or PARAMS select                  INVx2, OAI22x1
+============== ================================================== ===============
+
+Taps. Each input is taken where the signal already reaches the AXI slave, by
+query from the base's netlist. A register tap (``illegal_event`` of each
+port, ``write_data[2]``, ``read_word[1]``) is the register's output net or a
+buffered copy of it, whichever has loads nearest the patch cell. The reset
+tap is the leaf of ``main_reset``'s tree, in the register's polarity, nearest
+the flop. Where the base already holds a decode, its net is tapped: the
+STATUS write strobe of bits 0 and 1 (``_04781_`` and ``_04707_``, whose AND
+clears ``POOL_SHORT`` with ``write_data[0]``), the STATUS read select
+(``_03948_``, read_word not 1) and two of the three terms of the PARAMS read
+select (``_04513_`` and ``_04509_``, with ``read_word[1]`` as the third).
+
+Read terms. ``s_axi_rdata`` is loaded through an AO32 mux that holds the data
+while ``s_axi_rvalid`` is high. Both read terms enter the read value at the
+mux's B2 input, ahead of the hold, so the data never change under a valid.
+The nets that fed those two pins lose them and are rewired.
+
+Spares taken. The flop is taken from the group nearest the centre of the AXI
+slave's registers (group 01), and each gate from the unused spare of its kind
+nearest what it connects to. The patch takes 15 of the 299 top spares, in
+groups 00 and 01. Its longest new wire spans about 22 um, far below the
+110 um at which a spare ``BUFx4`` would be due. The flop keeps its CLK leaf,
+its SE on ``scan_en`` and its SI and QN on its chain, so the tree and the
+chains stay the base's.
+
+Hold. The read path from the flag (``clk``) to ``s_axi_rdata[2]``
+(``axi_clk``) ends on the longer tree. Without a buffer it missed hold by
+2.3 ps at the fast corner, and the spare ``BUFx4`` in the patch gives it
+about 14 ps. No other repair is needed, and none may add a cell.
+
+Routing
+~~~~~~~
+
+The stage (``flow/spare/eco/route.tcl``) reads the base's routed DEF in a
+session of its own and makes the edits. A net whose wiring must go (the two
+cut read-value nets and the tie nets of groups 00 and 01) is read first, and
+the step stops if any of its shapes lies on V5 or above. Every other net of
+the base, the tapped ones aside, is then held as a special net with its own
+shapes, because the router otherwise moves neighbouring wires and the clock
+trunk. The new and rewired nets and the tapped nets are routed on M2 to M5,
+with antennas cured by metal bridges only, so no cell is added. The tapped
+nets keep their base wiring, and the step checks that each base shape is
+still covered and that no new shape lies above M5 or V4. The routed nets are
+then spliced into the base's DEF by ``scripts/metal_eco_splice.py``, and the
+views (netlist, SPEF, SDC and merged GDS with release 1.3's slice GDS) are
+written from it. Release 1.4's spare inventory marks each used spare with the
+register or net it now makes.
+
+Checks
+~~~~~~
+
+Every check of the base applies to the ECO's views: flat timing across both
+levels at both corners in both modes, the clock report with the used flop
+among the sinks, the scan shift through all 36 chains, the four-state reset
+run, the floorplan and target checks and the port budgets. Three checks are
+the ECO's own:
+
+* the frozen check of the configuration, whose start is release 1.3's routed
+  top, keeping ``base_layers``, ``placement``, ``clock_tree``, ``ports``,
+  ``pins``, ``pin_order`` and ``outline``, with V0, V5 to V9, M6 to M9 and Pad
+  in ``layers``, and goals of no cell added, removed, resized or moved and at
+  most 31 nets rerouted (14 new, 2 rewired, 13 tapped and 2 tie nets),
+* the spare check on release 1.4's inventory, which holds the unused spares
+  to the base's rules and the used ones to their cell and place, the flop
+  still on ``scan_en``, the tree and its chain,
+* the mask comparison of release 1.3's and release 1.4's merged top GDS, an
+  XOR by layer that fails when a layer outside M1 to M5 and V1 to V4 differs.
+
+The start of the stage is checked against the digests of the base's
+signed-off DEF and netlist (``eco/illegal_op_flag/release_1.3.sha256``).
