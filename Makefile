@@ -213,6 +213,30 @@ endif
 pictures: doc/images/plu_slice.png doc/images/yuma_plu.png doc/images/yuma_plu_layers.png \
 	doc/images/yuma_plu_small.png doc/images/yuma_plu_eco.png
 
+# bad cases
+# Each case must make its check exit 1 with a FAIL line. A case that names a
+# level of $(3) runs on that level's inputs, read from the variable $(4) with
+# the level's name added, and a case of another level is skipped. The check's
+# command is $(2), to which --case is added.
+define reject_cases
+@failed=0; \
+for case in $(1); do \
+	level=$$(sed -n 's/^level //p' $$case); \
+	if [ -n "$(3)" ]; then \
+		case " $(3) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
+		if [ "$$level" = plu_slice ]; then inputs="$($(4)plu_slice)"; \
+		else inputs="$($(4)yuma_plu)"; fi; \
+	fi; \
+	output=$$($(2) --case $$case 2>&1); status=$$?; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
+		echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
+	else \
+		echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
+	fi; \
+done; \
+exit $$failed
+endef
+
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 SLICE_CHECK_DEF ?= $(SLICE_PLACE)/4_place.def
@@ -231,20 +255,7 @@ check-floorplan: $(if $(filter plu_slice,$(CHECK_LEVELS)),$(SLICE_PLACE)/2_floor
 
 # passes only if the check finds a fault in every bad case of the levels checked
 check-floorplan-bad: check-floorplan
-	@failed=0; \
-	for case in $(FLOORPLAN_CASES); do \
-		level=$$(sed -n 's/^level //p' $$case); \
-		case " $(CHECK_LEVELS) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
-		if [ "$$level" = plu_slice ]; then inputs="$(check_inputs_plu_slice)"; \
-		else inputs="$(check_inputs_yuma_plu)"; fi; \
-		output=$$($(CHECK_FLOORPLAN) $$level $$inputs --case $$case 2>&1); status=$$?; \
-		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
-			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
-		else \
-			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
-		fi; \
-	done; \
-	exit $$failed
+	$(call reject_cases,$(FLOORPLAN_CASES),$(CHECK_FLOORPLAN) $$level $$inputs,$(CHECK_LEVELS),check_inputs_)
 
 # targets that sign-off does not measure
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py
@@ -265,16 +276,7 @@ check-slvt:
 
 # passes only if the check finds a fault in every bad case
 check-targets-bad:
-	@failed=0; \
-	for case in $(TARGET_CASES); do \
-		output=$$($(CHECK_TARGETS) $(target_inputs) --case $$case 2>&1); status=$$?; \
-		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
-			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
-		else \
-			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
-		fi; \
-	done; \
-	exit $$failed
+	$(call reject_cases,$(TARGET_CASES),$(CHECK_TARGETS) $(target_inputs))
 
 # sign-off runs while working
 # A variant's configurations carry its name: plu_slice_900, yuma_plu_spare.
@@ -346,14 +348,15 @@ grade-pins: $(SLICE_FINAL)/plu_slice.def $(TOP_FINAL)/yuma_plu.def
 # spare cells of the base
 # The layout writes each level's spare inventory when it makes the groups, and
 # the routed views take a copy. The check holds a DEF to its inventory and the
-# level's registers to the reach of the groups.
+# level's registers to the reach of the groups. A metal-only change's inventory
+# adds a column, use, that names the spares it took.
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py
 SPARE_LEVELS ?= $(LEVELS)
 SPARE_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
 SPARE_SLICE_INVENTORY ?= $(SLICE_FINAL)/plu_slice.spares.csv
 SPARE_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
 SPARE_TOP_INVENTORY ?= $(TOP_FINAL)/yuma_plu.spares.csv
-SPARE_CASES := $(sort $(wildcard tests/cases/spares/*.case))
+SPARE_CASES ?= $(sort $(wildcard tests/cases/spares/*.case))
 spare_inputs_plu_slice = plu_slice $(SPARE_SLICE_DEF) $(SPARE_SLICE_INVENTORY) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 spare_inputs_yuma_plu = yuma_plu $(SPARE_TOP_DEF) $(SPARE_TOP_INVENTORY) \
 	--lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
@@ -381,20 +384,34 @@ check-spares: $(if $(filter plu_slice,$(SPARE_LEVELS)),$(SPARE_SLICE_DEF) $(SPAR
 
 # passes only if the check finds a fault in every bad case of the levels checked
 check-spares-bad: check-spares
-	@failed=0; \
-	for case in $(SPARE_CASES); do \
-		level=$$(sed -n 's/^level //p' $$case); \
-		case " $(SPARE_LEVELS) " in *" $$level "*) ;; *) echo "not run here: $$case"; continue;; esac; \
-		if [ "$$level" = plu_slice ]; then inputs="$(spare_inputs_plu_slice)"; \
-		else inputs="$(spare_inputs_yuma_plu)"; fi; \
-		output=$$($(CHECK_SPARES) $$inputs --case $$case 2>&1); status=$$?; \
-		if [ $$status -eq 1 ] && echo "$$output" | grep -q '^FAIL '; then \
-			echo "rejected $$case: $$(echo "$$output" | grep -m1 '^FAIL ')"; \
-		else \
-			echo "accepted $$case (exit $$status)"; echo "$$output" | tail -3; failed=1; \
-		fi; \
-	done; \
-	exit $$failed
+	$(call reject_cases,$(SPARE_CASES),$(CHECK_SPARES) $$inputs,$(SPARE_LEVELS),spare_inputs_)
+
+# masks of a metal-only ECO against the base
+# The ECO's merged top may differ from the base's in M1 to M5 and V1 to V4
+# alone. The cases edit the base's GDS as it is read: those in pass/ must pass,
+# the others must fail.
+COMPARE_MASKS = $(PYTHON) scripts/compare_masks.py
+MASK_BASE_GDS ?= $(MAIN_BUILD)/spare/yuma_plu/final/yuma_plu.gds
+MASK_ECO_GDS ?= $(MAIN_BUILD)/spare/eco/$(METAL_ECO)/final/yuma_plu.gds
+MASK_REPORT ?= $(MAIN_BUILD)/spare/eco/$(METAL_ECO)/masks.json
+MASK_CASES := $(sort $(wildcard tests/cases/masks/*.case))
+MASK_PASS_CASES := $(sort $(wildcard tests/cases/masks/pass/*.case))
+mask_options = --tech $(LAYOUT_TECH)
+
+.PHONY: check-masks check-masks-pass check-masks-bad
+MASK_TEXT ?= $(dir $(MASK_REPORT))masks.txt
+check-masks:
+	mkdir -p $(dir $(MASK_REPORT))
+	$(COMPARE_MASKS) $(MASK_BASE_GDS) $(MASK_ECO_GDS) $(mask_options) --report $(MASK_REPORT) > $(MASK_TEXT); \
+		status=$$?; cat $(MASK_TEXT); exit $$status
+
+check-masks-pass:
+	$(COMPARE_MASKS) $(MASK_BASE_GDS) $(MASK_BASE_GDS) $(mask_options)
+	$(foreach case,$(MASK_PASS_CASES),$(COMPARE_MASKS) $(MASK_BASE_GDS) $(MASK_BASE_GDS) $(mask_options) \
+		--case $(case) &&) true
+
+check-masks-bad: check-masks-pass
+	$(call reject_cases,$(MASK_CASES),$(COMPARE_MASKS) $(MASK_BASE_GDS) $(MASK_ECO_GDS) $(mask_options))
 
 # scan shift through the routed netlists of both levels, and the four-state
 # run of a grade's routed top, which is release 1.1's design
@@ -429,7 +446,8 @@ METAL_ECO_CHECK_INPUTS = CHECK_LEVELS=yuma_plu TOP_CHECK_DEF=$(METAL_ECO_FINAL_D
 METAL_ECO_SCAN = $(METAL_ECO_VIEWS) SCAN_DIR=$(MAIN_BUILD)/spare/scan-$(METAL_ECO)
 METAL_ECO_RESET_X = $(METAL_ECO_VIEWS) RESET_X_ECO_DIR=$(abspath $(MAIN_BUILD))/spare/reset_x-$(METAL_ECO)
 METAL_ECO_SPARES = SPARE_LEVELS=yuma_plu SPARE_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
-	SPARE_TOP_INVENTORY=$(METAL_ECO_FINAL_DIR)/yuma_plu.spares.csv
+	SPARE_TOP_INVENTORY=$(METAL_ECO_FINAL_DIR)/yuma_plu.spares.csv \
+	SPARE_CASES="$(sort $(wildcard tests/cases/spares/$(METAL_ECO)/*.case))"
 METAL_ECO_MASKS = MASK_BASE_GDS=$(MAIN_BUILD)/spare/yuma_plu/final/yuma_plu.gds \
 	MASK_ECO_GDS=$(METAL_ECO_FINAL_DIR)/yuma_plu.gds
 METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \

@@ -931,6 +931,50 @@ QN off a chain, or when a register lies beyond 30 um of every group. It runs
 in CI on the placed slice and in ``make signoff`` on both routed levels, with
 its bad cases in ``tests/cases/spares/``.
 
+A metal-only change hands in the inventory with one more column, ``use``,
+which names what each spare became:
+
+========================= ================================================
+``use``                   Spare
+========================= ================================================
+empty                     unused, held to every rule above
+``register NAME``         a flop that now makes register NAME
+``net NAME``              a gate whose output now drives net NAME
+========================= ================================================
+
+A used spare keeps its cell, origin and orientation. A used flop keeps SE on
+the scan enable, CLK on the tree and SI and QN on its chain, while its D may
+leave the tie net and its QN may drive loads besides the next SI. A used
+gate's inputs may leave the tie net, and its output must be the one driver of
+the named net, which must have a load. Tie cells cannot be used, since their
+groups keep them. Without the column the check is the base's.
+
+A metal-only change may alter only M1 to M5 and V1 to V4 of the top. The mask
+comparison (``scripts/compare_masks.py``, ``make check-masks``) reads the base's
+and the change's merged GDS and compares every layer that either holds, named
+or not. The layer numbers are read from the kit's KLayout layer properties and
+layer map, and only the drawing layers of M1 to M5 and V1 to V4 may differ.
+The comparison works by hierarchy, so it runs in about half a minute on the
+base's top (898,028 instances):
+
+#. Each cell held by both files is compared on its own shapes and texts, layer
+   by layer, as an exact XOR.
+#. Each cell's instances are compared by cell name, placement and array. An
+   instance that only one file holds is flattened into its parent's shapes,
+   so a moved or swapped cell shows as the shapes it moves.
+#. A cell under instances common to both is judged once, and a difference in
+   it counts on its layers wherever it is placed.
+#. The differences in the top are compared again flat, within their own
+   area, so a change that another shape covers on the mask is dropped.
+
+It lists the differing shapes of the top by layer as boxes in um (removed and
+added), the cells whose definitions differ, and a table of the counts by
+layer, and it fails on any difference outside the nine layers. Its bad cases
+(``tests/cases/masks/``, ``make check-masks-bad``) edit a GDS as it is
+read: an M6 shape added to the top and a spare cell moved by one site,
+each applied to the change's GDS. The cases in ``tests/cases/masks/pass/``
+(an M3 wire with a V2 via on it) and the base against itself must pass.
+
 A metal-only change needs routing room above its group. The global route's
 guides on M2 to M5 within 5 um of each group are reported against the tracks
 of each layer (``make VARIANT=spare spare-routing``). In run b1 the busiest

@@ -9,6 +9,7 @@ import re
 import sys
 
 HEADER = ["instance", "cell", "group", "x_um", "y_um", "orient", "tie_net"]
+USE_COLUMN = "use"
 KINDS = {
     "flop": ("SDFHx1_ASAP7_75t_R", 2),
     "nand": ("NAND2x1_ASAP7_75t_R", 2),
@@ -169,11 +170,14 @@ def read_port(design, words):
     design["ports"][words[1]] = direction
 
 
+# An ECO's inventory adds the column use: empty for a spare left unused,
+# "register NAME" for a flop and "net NAME" for a gate that the ECO took.
 def read_inventory(text, path):
     rows = list(csv.reader(io.StringIO(text)))
-    if not rows or [cell.strip() for cell in rows[0]] != HEADER:
-        stop(f"{path} does not start with the header {','.join(HEADER)}")
-    return [(number, row) for number, row in enumerate(rows[1:], 2) if any(cell.strip() for cell in row)]
+    header = [cell.strip() for cell in rows[0]] if rows else []
+    if header not in (HEADER, HEADER + [USE_COLUMN]):
+        stop(f"{path} does not start with the header {','.join(HEADER)} (and {USE_COLUMN} at the end)")
+    return [(number, row) for number, row in enumerate(rows[1:], 2) if any(cell.strip() for cell in row)], len(header)
 
 
 def apply_case(path, texts, level):
@@ -185,6 +189,10 @@ def apply_case(path, texts, level):
         if word == "level":
             case_level = rest.strip()
             continue
+        count = 1
+        if word == "all":
+            count = 0
+            word, _, rest = rest.partition(" ")
         if word not in texts:
             stop(f"{path}: unknown edit {word}")
         pattern, separator, replacement = rest.partition(" => ")
@@ -193,10 +201,10 @@ def apply_case(path, texts, level):
         if not separator:
             stop(f"{path}: edit without ' => ': {line}")
         try:
-            texts[word], count = re.subn(pattern, replacement, texts[word], count=1, flags=re.M)
+            texts[word], found = re.subn(pattern, replacement, texts[word], count=count, flags=re.M)
         except re.error as error:
             stop(f"{path}: bad pattern {pattern}: {error}")
-        if count == 0:
+        if found == 0:
             stop(f"{path}: pattern matches nothing: {pattern}")
     if case_level != level:
         stop(f"{path} is a case of {case_level}, not {level}")
@@ -299,18 +307,20 @@ class Spares:
         for master, names in sorted(unknown.items()):
             self.fail(f"master {master} is in no LEF, so {len(names)} components ({names[0]}) cannot be judged")
 
-    def check_inventory(self, rows):
+    def check_inventory(self, rows, width):
         listed = {}
         for number, row in rows:
-            if len(row) != len(HEADER):
-                self.fail(f"inventory line {number} has {len(row)} fields, {len(HEADER)} expected")
+            if len(row) != width:
+                self.fail(f"inventory line {number} has {len(row)} fields, {width} expected")
                 continue
-            instance, cell, group, x_um, y_um, orient, tie_net = (field.strip() for field in row)
+            instance, cell, group, x_um, y_um, orient, tie_net = (field.strip() for field in row[:len(HEADER)])
             if instance in listed:
                 self.fail(f"inventory line {number} lists {instance} again")
                 continue
-            listed[instance] = {"cell": cell, "group": group, "tie_net": tie_net}
+            listed[instance] = {"cell": cell, "group": group, "tie_net": tie_net, "use": None}
             match = SPARE.match(instance)
+            if width > len(HEADER):
+                listed[instance]["use"] = self.read_use(number, instance, match, row[-1])
             if not match or match.group(2) not in KINDS:
                 self.fail(f"inventory line {number}: {instance} is not named spare_g<group>_<kind><n>")
             else:
@@ -343,6 +353,22 @@ class Spares:
             if name.startswith("spare_") and name not in listed:
                 self.fail(f"{name} is in the DEF but not in the inventory")
         return listed
+
+    def read_use(self, number, instance, match, field):
+        words = field.split()
+        if not words:
+            return None
+        kind = match.group(2) if match else None
+        if len(words) != 2 or words[0] not in ("register", "net"):
+            self.fail(f"inventory line {number}: use of {instance} is '{field.strip()}', "
+                      f"not empty, 'register NAME' or 'net NAME'")
+        elif kind == "tie":
+            self.fail(f"inventory line {number}: {instance} is a tie cell, which its group keeps")
+        elif (words[0] == "register") != (kind == "flop"):
+            self.fail(f"inventory line {number}: {instance} is a {kind} spare used as a {words[0]}")
+        else:
+            return tuple(words)
+        return None
 
     def collect_groups(self, listed):
         groups = {}
@@ -399,11 +425,14 @@ class Spares:
         if nets != [tie]:
             self.fail(f"{name} input {pin} is on {', '.join(nets) or 'no net'}, not {tie}")
 
-    def check_gates(self, groups, ties):
+    def check_gates(self, groups, ties, uses):
         for group, names in sorted(groups.items()):
             for name in sorted(names):
                 kind = SPARE.match(name).group(2)
                 if kind in ("flop", "tie") or self.master(name) not in self.masters:
+                    continue
+                if name in uses:
+                    self.check_used_gate(name, uses[name][1])
                     continue
                 for pin in self.signal_pins(name, "INPUT"):
                     self.check_tied(name, pin, ties[group])
@@ -415,7 +444,26 @@ class Spares:
                             example = f"port {other}" if owner == "PIN" else f"{owner} {other}"
                             self.fail(f"{name} output {pin} drives net {net} with {len(others)} other pins ({example})")
 
-    def check_flops(self, groups, ties):
+    def check_used_gate(self, name, net):
+        for pin in self.signal_pins(name, "INPUT"):
+            if len(self.nets_of(name, pin)) != 1:
+                self.fail(f"{name} input {pin} is on {len(self.nets_of(name, pin))} nets")
+        outputs = [(pin, self.nets_of(name, pin)) for pin in self.signal_pins(name, "OUTPUT")]
+        for pin, nets in outputs:
+            if nets != [net]:
+                self.fail(f"{name} output {pin} drives {', '.join(nets) or 'no net'}, not {net}")
+                continue
+            drivers = [entry for entry in self.design["nets"][net]
+                       if entry != (name, pin) and (entry[0] == "PIN" and self.design["ports"].get(entry[1]) != "OUTPUT"
+                                                    or self.direction(*entry) == "OUTPUT")]
+            loads = [entry for entry in self.design["nets"][net] if entry != (name, pin) and entry not in drivers]
+            if drivers:
+                owner, other = drivers[0]
+                self.fail(f"net {net} of {name} has {len(drivers)} more drivers ({owner} {other})")
+            if not loads:
+                self.fail(f"{name} output {pin} drives net {net}, which has no load")
+
+    def check_flops(self, groups, ties, uses):
         for group, names in sorted(groups.items()):
             for name in sorted(names):
                 if SPARE.match(name).group(2) != "flop" or self.master(name) not in self.masters:
@@ -424,7 +472,10 @@ class Spares:
                 if missing:
                     self.fail(f"{name} ({self.master(name)}) has no pin {', '.join(missing)}")
                     continue
-                self.check_tied(name, "D", ties[group])
+                if name not in uses:
+                    self.check_tied(name, "D", ties[group])
+                elif len(self.nets_of(name, "D")) != 1:
+                    self.fail(f"{name} D is on {len(self.nets_of(name, 'D'))} nets, so it makes no register")
                 for pin, port in (("SE", "scan_en"), ("CLK", "clk")):
                     self.check_source(name, pin, port)
                 self.check_scan_in(name)
@@ -531,7 +582,7 @@ def main():
                 design = read_def(stream, args.def_file)
         except OSError as error:
             stop(f"cannot read DEF {args.def_file}: {error.strerror}")
-    rows = read_inventory(inventory_text, args.inventory)
+    rows, width = read_inventory(inventory_text, args.inventory)
 
     spares = Spares(design, masters)
     if design["name"] != args.level:
@@ -539,11 +590,12 @@ def main():
     spares.check_masters()
     if not rows:
         spares.fail("the inventory lists no spare cells")
-    listed = spares.check_inventory(rows)
+    listed = spares.check_inventory(rows, width)
+    uses = {name: entry["use"] for name, entry in listed.items() if entry["use"]}
     groups, ties = spares.collect_groups(listed)
     spares.check_ties(groups, ties)
-    spares.check_gates(groups, ties)
-    spares.check_flops(groups, ties)
+    spares.check_gates(groups, ties, uses)
+    spares.check_flops(groups, ties, uses)
     registers, farthest = spares.check_reach(groups, args.reach)
 
     # figures
@@ -556,6 +608,12 @@ def main():
     print(f"{args.level}: {len(groups)} spare groups, {len(cells)} spare cells")
     print("  " + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
     print(f"  spare area {area:.3f} um2")
+    if width > len(HEADER):
+        registers_made = sorted(name for name, use in uses.items() if use[0] == "register")
+        nets_driven = sorted(name for name, use in uses.items() if use[0] == "net")
+        print(f"  used by the ECO: flop {len(registers_made)}, gate {len(nets_driven)}")
+        for name in registers_made + nets_driven:
+            print(f"    {name}: {' '.join(uses[name])}")
     if farthest:
         print(f"  {len(registers)} registers, farthest {farthest[0]:.3f} um from group {farthest[2]} ({farthest[1]})")
     else:
@@ -575,6 +633,8 @@ def main():
             if farthest else None,
             "faults": spares.faults,
         }
+        if width > len(HEADER):
+            figures["used"] = {name: " ".join(use) for name, use in sorted(uses.items())}
         try:
             with open(args.report, "w") as stream:
                 json.dump(figures, stream, indent=2)

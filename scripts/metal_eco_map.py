@@ -110,13 +110,15 @@ def read_patch(path):
     if declared != len(ports):
         stop(f"{path}: every port needs a tap or cut attribute")
     cells = []
-    cell_pattern = re.compile(r"(?:\(\*\s*near\s*=\s*\"([^\"]*)\"\s*\*\)\s*)?(\w+)\s+(\w+)\s*\((.*?)\)\s*;", re.S)
+    cell_pattern = re.compile(r"(?:\(\*(.*?)\*\)\s*)?(\w+)\s+(\w+)\s*\((.*?)\)\s*;", re.S)
     for match in cell_pattern.finditer(body):
-        near, master, instance, pins_text = match.groups()
+        attributes, master, instance, pins_text = match.groups()
         if master in ("wire", "input", "output"):
             continue
+        attributes = dict(re.findall(r"(\w+)\s*=\s*\"([^\"]*)\"", attributes or ""))
         pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\w+)\s*\)", pins_text))
-        cells.append({"name": instance, "master": master, "pins": pins, "near": near})
+        cells.append({"name": instance, "master": master, "pins": pins, "near": attributes.get("near"),
+                      "register": attributes.get("register")})
     return name, ports, cells
 
 
@@ -400,7 +402,7 @@ def main():
     for cell in cells:
         spare = mapping[cell["name"]]["instance"]
         if cell["name"] in flop_names:
-            uses[spare] = f"register {module}.{cell['name']}"
+            uses[spare] = f"register {cell['register'] or module + '.' + cell['name']}"
         else:
             output = [net for pin, net in cell["pins"].items() if pin in outputs.get(cell["master"], ())]
             uses[spare] = f"net {net_names[output[0]]}"

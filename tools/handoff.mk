@@ -142,7 +142,7 @@ HANDOFF_VIEWS = \
 		$(call handoff_view,plu_slice.spares.csv,plu_slice,final-plu_slice,$(SLICE_FINAL)/plu_slice.spares.csv) \
 		$(call handoff_view,yuma_plu.spares.csv,yuma_plu,$(RELEASE_TOP_TARGET),$(RELEASE_TOP_FINAL)/yuma_plu.spares.csv)) \
 	$(if $(filter 1.4,$(RELEASE)),\
-		$(call handoff_view,masks.txt,yuma_plu,check-masks,$(METAL_ECO_FINAL)/masks.txt))
+		$(call handoff_view,masks.txt,yuma_plu,check-masks,$(METAL_ECO_DIR)/masks.txt))
 
 # clock periods that every SDC of the folder must give, by level and mode
 # A longer period than the release's only adds slack, so the folder's flat

@@ -222,3 +222,12 @@ bus-plan: scripts/bus_plan.py
 port-paths: scripts/port_paths.tcl $(FLAT_INPUTS)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,port_paths,func,$(corner),ports.txt))
 	$(call flat_table,request ports,$(foreach corner,$(FLAT_CORNERS),func_$(corner)),ports.txt)
+
+# worst setup and hold through each spare that a metal-only ECO uses, by mode and corner
+PATCH_SPARES ?= $(ECO_VIEWS)/yuma_plu.spares.csv
+.PHONY: patch-paths
+patch-paths: FLAT_ENV += PATCH_SPARES=$(PATCH_SPARES)
+patch-paths: scripts/patch_paths.tcl $(FLAT_INPUTS) $(PATCH_SPARES)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_session,patch_paths,$(mode),$(corner),patch.txt)))
+	$(call flat_table,mode   corner spare              setup (ps) at              hold (ps) at,$(FLAT_RUNS),patch.txt)

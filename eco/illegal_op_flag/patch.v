@@ -55,7 +55,7 @@ module illegal_op_flag (
   // set over clear, reset over both
   AOI22x1_ASAP7_75t_R next (.A1(no_illegal_event), .A2(flag_hold_n), .B1(main_reset), .B2(main_reset),
     .Y(flag_next));
-  (* near = "u_axi." *)
+  (* near = "u_axi.", register = "u_axi.illegal_op_flag" *)
   SDFHx1_ASAP7_75t_R flag (.D(flag_next), .QN(flag_n));
 
   // STATUS[2] into the read value

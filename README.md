@@ -33,7 +33,10 @@ specification at 1.25 ns. It builds with `make VARIANT=spare` in
 settings and spare step (`flow/spare/`), design files and configurations
 (`signoff/plu_slice_spare.toml`, `signoff/yuma_plu_spare.toml`). Each
 level's spare inventory stands beside its routed views, and the spare check
-(`scripts/check_spares.py`) holds a layout to it. The base was closed in run
+(`scripts/check_spares.py`) holds a layout to it, with the spares that a
+metal-only change uses named in the inventory's `use` column. The mask
+comparison (`scripts/compare_masks.py`) holds such a change's merged GDS to
+the base's, so that only M1 to M5 and V1 to V4 differ. The base was closed in run
 b1 (`runs/b1_spare_base.rst`). In run r17 (`runs/r17_release_1_3.rst`)
 `make signoff` rebuilt releases 1.0 and 1.1, grade 900 and the base from a
 clean checkout and gave SIGNOFF PASS on all seven configurations, with every
@@ -257,11 +260,20 @@ Known weaknesses, none of which fails a check:
 - The spare check accepts a spare flop whose scan enable passes through an
   even number of inverters, since the repair inserts inverter pairs on
   `scan_en`.
-- Some code stands twice: the spare check's loop over its bad cases in the
-  Makefile repeats those of the floorplan, scan and unit LEF checks, and
+- Some code stands twice: the loops over the bad cases of the scan and unit
+  LEF checks in `tools/` repeat the Makefile's `reject_cases`, which the
+  floorplan, target, spare and mask checks share, and
   `flow/spare/common/open.tcl` holds its search for the register furthest
-  from a group twice. They were left as they ran in release 1.3's sign-off,
-  to be joined in the next change to those files.
+  from a group twice.
+- The mask comparison compares geometry and texts alone. The GDS properties
+  that carry net and instance names, cell names and the header's dates are
+  not compared, and a cell whose definition changed is reported with its
+  layers but not shape by shape at each placement. A change in a cell's own
+  definition is reported even where other shapes cover it on the mask.
+- The top's bad cases of the spare check in `tests/cases/spares/` make the
+  `use` column from the base's inventory as they run, so they apply to the
+  base's DEF and inventory. Release 1.4's own cases, on its DEF and
+  inventory, are in `tests/cases/spares/illegal_op_flag/`.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS on every configuration and a passing `make signoff`
@@ -299,6 +311,7 @@ models, and the sign-off command `signoff`, which is the project's sign-off.
 | `make handoff` | release 1.1's hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the patched RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks; `RELEASE=1.0` builds release 1.0's into `build/handoff-1.0` |
 | `make GRADE=900 goal` | a goal for grade 900 in `build/900`, such as `final-yuma_plu`, `flat-timing flat-clocks bus-plan` or `signoff-yuma_plu` |
 | `make VARIANT=spare goal` | a goal for the base in `build/spare`, such as `final-yuma_plu`, `check-spares check-spares-bad`, `spare-routing` or `signoff-yuma_plu` |
+| `make check-masks MASK_ECO_GDS=file` | the mask comparison of a metal-only change's merged top (by default release 1.4's in `build/spare/eco/illegal_op_flag/final`) with the base's (`MASK_BASE_GDS`, by default `build/spare/yuma_plu/final/yuma_plu.gds`); `make check-masks-bad` runs its passing and bad cases on the base |
 | `make handoff RELEASE=1.3` | release 1.3's hand-off folder `build/spare/handoff-1.3`, from the base's own slice and top, with both spare inventories |
 | `make handoff RELEASE=1.2` | release 1.2's hand-off folder `build/900/handoff-1.2`, from the grade's own slice and top, with every SDC at 1.111 and 2.222 ns |
 | `make bench-saturation eco-bench-saturation` | the saturation bench of each release |
