@@ -443,7 +443,7 @@ METAL_ECO_VIEWS = ECO_VIEWS=$(METAL_ECO_FINAL_DIR) FLAT_DIR=$(MAIN_BUILD)/spare/
 METAL_ECO_CHECK_INPUTS = CHECK_LEVELS=yuma_plu TOP_CHECK_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
 	TARGET_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
 	TARGET_TOP_REPORT=$(MAIN_BUILD)/spare/signoff/$(METAL_ECO_SIGNOFF)/report.json
-METAL_ECO_SCAN = $(METAL_ECO_VIEWS) SCAN_DIR=$(MAIN_BUILD)/spare/scan-$(METAL_ECO)
+METAL_ECO_SCAN = $(METAL_ECO_VIEWS)
 METAL_ECO_RESET_X = $(METAL_ECO_VIEWS) RESET_X_ECO_DIR=$(abspath $(MAIN_BUILD))/spare/reset_x-$(METAL_ECO)
 METAL_ECO_SPARES = SPARE_LEVELS=yuma_plu SPARE_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
 	SPARE_TOP_INVENTORY=$(METAL_ECO_FINAL_DIR)/yuma_plu.spares.csv \
@@ -457,6 +457,7 @@ METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \
 	"check-targets-bad $(METAL_ECO_CHECK_INPUTS)" "flat-timing FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
 	"flat-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "bus-plan FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
 	"eco-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "eco-clocks-bad FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
+	"patch-paths FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
 	"check-spares $(METAL_ECO_SPARES)" "check-spares-bad $(METAL_ECO_SPARES)" \
 	"check-masks $(METAL_ECO_MASKS)" "check-masks-bad $(METAL_ECO_MASKS)"
 SIGNOFF_METAL_ECO_STEPS := $(foreach step,$(METAL_ECO_STEPS),"VARIANT=spare $(subst ",,$(step))")
