@@ -902,8 +902,8 @@ of this document holds for release 1.4 as for release 1.1.
      - 1 in release 1.4
 
 Set rule. ``ILLEGAL_OP`` is set at the ``clk`` edge at which an illegal
-request of any port (op code 11, `Core request`_) reaches ``ILLEGAL_OPS``:
-the edge at which the count takes it, and equally the edge at which the count
+request of any port (op code 00 or 11, `Core request`_) reaches
+``ILLEGAL_OPS``: the edge at which the count takes it, and equally the edge at which the count
 would take it but is saturated, or at which a clear of ``ILLEGAL_OPS`` wins
 over it and the count loses it. Every illegal request therefore sets the
 flag, whatever happens to it in the count.

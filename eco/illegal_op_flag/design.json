@@ -56,10 +56,10 @@
       "+test=random +seed=1",
       "+test=same_quad",
       "+test=hot_bank",
-      "+test=main_reset",
-      "+test=axi_reset",
-      "+test=axi_phase",
-      "+test=errors",
+      "+test=main_reset,illegal_op_main_reset",
+      "+test=axi_reset,illegal_op_axi_reset",
+      "+test=axi_phase,illegal_op_count_clear,illegal_op_set_wins,status_held_read,metal_rev",
+      "+test=errors,illegal_op_ports,status_clear_bits,illegal_op_codes",
       "+test=bypass",
       "+test=arbitration",
       "+test=origin_move"
