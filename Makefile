@@ -457,7 +457,7 @@ METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \
 	"check-targets-bad $(METAL_ECO_CHECK_INPUTS)" "flat-timing FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
 	"flat-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "bus-plan FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
 	"eco-clocks FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" "eco-clocks-bad FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
-	"patch-paths FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" \
+	"patch-paths FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" metal-eco-cost \
 	"check-spares $(METAL_ECO_SPARES)" "check-spares-bad $(METAL_ECO_SPARES)" \
 	"check-masks $(METAL_ECO_MASKS)" "check-masks-bad $(METAL_ECO_MASKS)"
 SIGNOFF_METAL_ECO_STEPS := $(foreach step,$(METAL_ECO_STEPS),"VARIANT=spare $(subst ",,$(step))")
@@ -465,6 +465,13 @@ SIGNOFF_METAL_ECO_STEPS := $(foreach step,$(METAL_ECO_STEPS),"VARIANT=spare $(su
 .PHONY: signoff-$(METAL_ECO_SIGNOFF)
 signoff-$(METAL_ECO_SIGNOFF): eco-$(METAL_ECO) metal-eco-source metal-eco-synth abstract-plu_slice
 	$(SIGNOFF) run signoff/$(METAL_ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/$(METAL_ECO_SIGNOFF)
+
+# the ECO's cost against the base: spares, changed nets, wire by layer
+.PHONY: metal-eco-cost
+metal-eco-cost: $(METAL_ECO_FINAL)/yuma_plu.def $(METAL_ECO_FINAL)/yuma_plu.spares.csv
+	$(PYTHON) scripts/metal_eco_cost.py $(TOP_FINAL)/yuma_plu.def $(METAL_ECO_FINAL)/yuma_plu.def \
+		$(METAL_ECO_FINAL)/yuma_plu.spares.csv > $(METAL_ECO_DIR)/cost.txt
+	@sed -n '1,/^  all:/p' $(METAL_ECO_DIR)/cost.txt
 
 $(METAL_ECO_FINAL)/new_flops.txt: $(METAL_ECO_FINAL)/yuma_plu.spares.csv
 	awk -F, '$$8 ~ /^register / {print $$1}' $< > $@
@@ -496,8 +503,9 @@ eco-model-test: $(ECO_SOURCE)/applied
 # run side by side, four cores each. The slice goes on to detailed placement,
 # so that the placed-design check sees legal cell positions.
 .PHONY: ci ci-layout ci-eco function-eco
-ci: lock model-test eco-model-test
-	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-layout $(foreach variant,$(VARIANTS),ci-variant-$(variant))
+ci: lock model-test eco-model-test metal-eco-model-test
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-metal-eco ci-layout \
+		$(foreach variant,$(VARIANTS),ci-variant-$(variant))
 
 function-eco: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
@@ -506,6 +514,20 @@ function-eco: $(ECO_SOURCE)/applied
 ci-eco:
 	$(MAKE) function-eco
 	$(MAKE) eco-bench-saturation bench-saturation
+
+# release 1.4: its patches on release 1.1's, and the design, bench and
+# coverage of its configuration
+.PHONY: ci-metal-eco function-metal-eco metal-eco-model-test
+function-metal-eco: $(METAL_ECO_SOURCE)/applied
+	$(SIGNOFF) run signoff/$(METAL_ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
+		--out $(BUILD)/signoff-function/$(METAL_ECO_SIGNOFF)
+
+ci-metal-eco:
+	$(MAKE) function-metal-eco
+	$(MAKE) metal-eco-bench-saturation
+
+metal-eco-model-test: $(METAL_ECO_SOURCE)/applied
+	$(PYTHON) -m unittest discover -s $(METAL_ECO_SOURCE)/model
 
 # each variant as release 1.0: lock, design and bench of both configurations,
 # and the slice's flow through placement with the equivalence check and the
