@@ -438,3 +438,93 @@ for dont_touch spare gates or free spare flops, the equivalence runs leave
 extra registers free, 16 slice groups reach every register within 30 um, and
 the synthesized cells (17,409 in the slice and 16,631 at the top) stay far
 below the ceilings of 40,000 and 28,000.
+
+Release 1.4
+-----------
+
+The plan for release 1.4, the metal-only change on the base, was reviewed in
+the same way against the requirements, the released RTL, documents, run
+records, flow scripts and configurations, and the sign-off command's notes
+and frozen check, hunting failures in operation, at limits and mode changes
+(resets, scan shift with a used spare flop, set and clear at one edge, the
+frozen items and layers, repair without new cells) and against the budgets.
+The plan was fixed before the change's files were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The top routes signal nets on M2 to M7 and breaks wires at 110 um, so
+       a register output tapped by name at its far end is a net that may hold
+       a V5 via or an M6 wire. Rerouted with M5 as its top layer, it would
+       lose them, the frozen check would fail on V5 and M6, and the revision
+       would need masks that the plan keeps.
+     - serious
+     - Each tap is taken where the signal already reaches the AXI slave, by
+       query from its loads, and ``main_reset`` at a leaf beside the flop. A
+       tapped net keeps every base shape and only its new branch is routed. A
+       net whose wiring must go is read first, and the step stops on any
+       shape at V5 or above.
+     - the frozen check of ``signoff/yuma_plu_illegal_op_flag.toml``
+       (``layers`` V0, V5 to V9, M6 to M9 and Pad), the routing step's check
+       of the tapped nets' base shapes, and the mask comparison with its bad
+       case ``tests/cases/masks/top_m6_added.case``
+   * - E2
+     - The flag was to be set at the edge at which ``ILLEGAL_OPS`` counts an
+       illegal request. A clear of ``ILLEGAL_OPS`` at that edge wins, so the
+       count takes nothing and the sentence left the flag at 0, while an OR
+       of the ports' ``illegal_event`` sets it. A bench from the sentence
+       would fail on such RTL, or RTL from the sentence would leave the
+       request with no trace.
+     - serious
+     - The flag is set when an illegal request reaches ``ILLEGAL_OPS``,
+       whether the count takes it, is saturated or loses it to a clear at
+       that edge.
+     - ``test=illegal_op_count_clear``, the saturation bench's flag case,
+       and the ordering table (Yuma-PLU interface, Ordering)
+   * - e1
+     - ``s_axi_rdata`` loads only while a read is pending, and the hold is
+       folded into each flop's D. An OR term added at the D of
+       ``s_axi_rdata[2]`` changes the data under a high ``s_axi_rvalid``
+       when the flag sets while the master holds ``s_axi_rready`` low.
+     - minor
+     - Both read terms enter the read value at the hold mux's input, ahead
+       of the hold.
+     - the sign-off command's equivalence checks, and
+       ``test=status_held_read``
+   * - e2
+     - The nearest spare NOR2 to the first port's ``illegal_event`` would
+       drive about 150 um to the flop, and at the slow corner its rise
+       transition reaches the 320 ps limit at about 120 um of M4 or M5.
+     - minor
+     - The gates that combine the taps stand at the AXI slave's end, and a
+       new wire longer than 110 um gets a spare ``BUFx4``.
+     - the mapping's wire report (longest new wire about 22 um), the
+       sign-off command's electrical and slack checks, and flat timing
+   * - e3
+     - A neighbour that a run shows must move cannot move in a session that
+       holds every other net, and freeing one with wiring above M5 would hit
+       E1.
+     - minor
+     - A neighbour is freed only where a run shows it must be and all its
+       shapes lie within M1 to M5, and the run record names it. The goal on
+       rerouted nets counts only the patch's, tapped and tie nets and those
+       named.
+     - the frozen check's ``nets_rerouted`` goal (31, no neighbour freed)
+       and run record e1
+
+The review found no fault in the rest: 151 groups (16 a slice, 23 at the
+top), the nine masks that may change and the frozen layers exist in the kit's
+LEF, the spare flops are on ``clk`` so the flag sees every one-cycle pulse,
+set over clear and reset over set as for the map's other flags, the clear
+carries the AXI reset so ``axi_rst_n`` alone leaves the flag, ``PARAMS``
+holds only bits 7:0 before release 1.4, the AXI-to-``clk`` clear path has
+about 1 ns of room at the slow corner, the ``clk``-to-``axi_clk`` read path
+needs at most one spare buffer for hold, the flop's D arcs apply only with SE
+low, and the frozen items hold while the spares keep their names.
