@@ -356,7 +356,8 @@ SPARE_SLICE_DEF ?= $(SLICE_FINAL)/plu_slice.def
 SPARE_SLICE_INVENTORY ?= $(SLICE_FINAL)/plu_slice.spares.csv
 SPARE_TOP_DEF ?= $(TOP_FINAL)/yuma_plu.def
 SPARE_TOP_INVENTORY ?= $(TOP_FINAL)/yuma_plu.spares.csv
-SPARE_CASES ?= $(sort $(wildcard tests/cases/spares/*.case))
+SPARE_CASE_DIR ?= tests/cases/spares
+SPARE_CASES := $(sort $(wildcard $(SPARE_CASE_DIR)/*.case))
 spare_inputs_plu_slice = plu_slice $(SPARE_SLICE_DEF) $(SPARE_SLICE_INVENTORY) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 spare_inputs_yuma_plu = yuma_plu $(SPARE_TOP_DEF) $(SPARE_TOP_INVENTORY) \
 	--lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ABSTRACT)/plu_slice.lef
@@ -447,7 +448,7 @@ METAL_ECO_SCAN = $(METAL_ECO_VIEWS)
 METAL_ECO_RESET_X = $(METAL_ECO_VIEWS) RESET_X_ECO_DIR=$(abspath $(MAIN_BUILD))/spare/reset_x-$(METAL_ECO)
 METAL_ECO_SPARES = SPARE_LEVELS=yuma_plu SPARE_TOP_DEF=$(METAL_ECO_FINAL_DIR)/yuma_plu.def \
 	SPARE_TOP_INVENTORY=$(METAL_ECO_FINAL_DIR)/yuma_plu.spares.csv \
-	SPARE_CASES="$(sort $(wildcard tests/cases/spares/$(METAL_ECO)/*.case))"
+	SPARE_CASE_DIR=tests/cases/spares/$(METAL_ECO)
 METAL_ECO_MASKS = MASK_BASE_GDS=$(MAIN_BUILD)/spare/yuma_plu/final/yuma_plu.gds \
 	MASK_ECO_GDS=$(METAL_ECO_FINAL_DIR)/yuma_plu.gds
 METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \
@@ -460,7 +461,8 @@ METAL_ECO_STEPS := eco-$(METAL_ECO) signoff-$(METAL_ECO_SIGNOFF) \
 	"patch-paths FLAT_VIEWS=eco $(METAL_ECO_VIEWS)" metal-eco-cost \
 	"check-spares $(METAL_ECO_SPARES)" "check-spares-bad $(METAL_ECO_SPARES)" \
 	"check-masks $(METAL_ECO_MASKS)" "check-masks-bad $(METAL_ECO_MASKS)"
-SIGNOFF_METAL_ECO_STEPS := $(foreach step,$(METAL_ECO_STEPS),"VARIANT=spare $(subst ",,$(step))")
+# each step with the base's variant, in the quotes that keep its variables together
+SIGNOFF_METAL_ECO_STEPS = $(shell printf '%s\n' $(METAL_ECO_STEPS) | sed 's/.*/"VARIANT=spare &"/')
 
 .PHONY: signoff-$(METAL_ECO_SIGNOFF)
 signoff-$(METAL_ECO_SIGNOFF): eco-$(METAL_ECO) metal-eco-source metal-eco-synth abstract-plu_slice
