@@ -202,6 +202,15 @@ doc/images/yuma_plu_spares.png: $(TOP_PICTURE_INPUTS)
 	mkdir -p $(@D)
 	$(call top_picture,top_spares,$(SPARE_PICTURE_WIDTH),picture_spares)
 
+# release 1.4's patch: the spares it uses and their nets, among the groups
+doc/images/yuma_plu_illegal_op_flag.png: scripts/picture.tcl $(METAL_ECO_FINAL)/yuma_plu.def \
+		$(METAL_ECO_FINAL)/yuma_plu.spares.csv $(SLICE_ABSTRACT)/plu_slice.lef
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) MACRO_LEFS="$(SLICE_ABSTRACT)/plu_slice.lef" DEF=$(METAL_ECO_FINAL)/yuma_plu.def \
+		PATCH_SPARES=$(METAL_ECO_FINAL)/yuma_plu.spares.csv IMAGE=$@ IMAGE_VIEW=metal_eco \
+		IMAGE_WIDTH=$(SLICE_PICTURE_WIDTH) $(PICTURE_RUN) > $(METAL_ECO_FINAL)/picture.log 2>&1 \
+		|| (tail $(METAL_ECO_FINAL)/picture.log; exit 1)
+
 doc/images/plu_slice_spares.png: scripts/picture.tcl $(SLICE_FINAL)/plu_slice.def
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(SLICE_FINAL)/plu_slice.def IMAGE=$@ \
@@ -506,7 +515,7 @@ eco-model-test: $(ECO_SOURCE)/applied
 # so that the placed-design check sees legal cell positions.
 .PHONY: ci ci-layout ci-eco function-eco
 ci: lock model-test eco-model-test metal-eco-model-test
-	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-metal-eco ci-layout \
+	$(MAKE) -j 4 function-plu_slice function-yuma_plu ci-eco ci-metal-eco mutants-metal-eco ci-layout \
 		$(foreach variant,$(VARIANTS),ci-variant-$(variant))
 
 function-eco: $(ECO_SOURCE)/applied
@@ -519,7 +528,7 @@ ci-eco:
 
 # release 1.4: its patches on release 1.1's, and the design, bench and
 # coverage of its configuration
-.PHONY: ci-metal-eco function-metal-eco metal-eco-model-test
+.PHONY: ci-metal-eco function-metal-eco metal-eco-model-test mutants-metal-eco
 function-metal-eco: $(METAL_ECO_SOURCE)/applied
 	$(SIGNOFF) run signoff/$(METAL_ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench,coverage \
 		--out $(BUILD)/signoff-function/$(METAL_ECO_SIGNOFF)
@@ -527,6 +536,12 @@ function-metal-eco: $(METAL_ECO_SOURCE)/applied
 ci-metal-eco:
 	$(MAKE) function-metal-eco
 	$(MAKE) metal-eco-bench-saturation
+
+# The ECO's top mutants take about ten minutes, which CI can afford beside
+# the other jobs, unlike release 1.0's and 1.1's.
+mutants-metal-eco: $(METAL_ECO_SOURCE)/applied
+	$(SIGNOFF) run signoff/$(METAL_ECO_SIGNOFF).toml -j $(THREADS) --only mutants \
+		--out $(BUILD)/signoff-mutants/$(METAL_ECO_SIGNOFF)
 
 metal-eco-model-test: $(METAL_ECO_SOURCE)/applied
 	$(PYTHON) -m unittest discover -s $(METAL_ECO_SOURCE)/model

@@ -241,6 +241,41 @@ if {$view eq "eco"} {
     [expr {[tcl::mathfunc::max {*}$xs] / $dbu + 6}] [expr {[tcl::mathfunc::max {*}$ys] / $dbu + 6}]]
 }
 
+# spares that a metal-only ECO uses, by its inventory, and their nets
+if {$view eq "metal_eco"} {
+  set stream [open $::env(PATCH_SPARES)]
+  gets $stream header
+  set used {}
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    if {[lindex $fields 7] ne ""} {
+      lappend used [$block findInst [lindex $fields 0]]
+    }
+  }
+  close $stream
+  if {[llength $used] == 0} {
+    error "$::env(PATCH_SPARES) marks no spare as used"
+  }
+  set patch_nets {}
+  set xs {}
+  set ys {}
+  foreach inst $used {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $patch_nets $net] < 0} {
+        lappend patch_nets $net
+      }
+    }
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set spare_gates [lmap inst $spare_gates {expr {[lsearch -exact $used $inst] < 0 ? $inst : [continue]}}]
+  set spare_flops [lmap inst $spare_flops {expr {[lsearch -exact $used $inst] < 0 ? $inst : [continue]}}]
+  set area [list [expr {[tcl::mathfunc::min {*}$xs] / $dbu - 8}] [expr {[tcl::mathfunc::min {*}$ys] / $dbu - 8}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / $dbu + 8}] [expr {[tcl::mathfunc::max {*}$ys] / $dbu + 8}]]
+}
+
 # Fill and tap cells would hide the placed cells. The blockages of the macros
 # on M1 to M5 are drawn dark, so that they keep their outline and what is
 # highlighted over them stands out.
@@ -320,6 +355,13 @@ gui::show {
       gui::set_display_controls Layers/M6 color #ff8c00
       gui::set_display_controls Layers/M7 color #40e040
       legend {"M6" #ff8c00 "M7" #40e040}
+    }
+    metal_eco {
+      gui::set_display_controls "Misc/Regions" visible false
+      highlight_insts $spare_gates 1
+      highlight_insts $spare_flops 4
+      highlight_insts $used 0
+      highlight_nets $patch_nets 2
     }
     eco {
       gui::set_display_controls "Misc/Regions" visible false
