@@ -56,7 +56,12 @@ Documents: budgets.rst (slice port budgets), bus_plan.rst and bus_plan.txt
 SPARE_NOTES = """
 Spares: {names} list each level's spare cells, one row a cell, with its
 instance, cell, group, placement origin in um, orientation and tie net. A
-metal-only change takes its cells from them by name.
+metal-only change takes its cells from them by name, and its own inventory
+adds a column, use, with the register or net that each used spare now makes.
+"""
+MASK_NOTES = """
+Masks: masks.txt is the comparison of this release's merged top GDS with its
+base's, layer by layer. Only the layers it lists as differing need new masks.
 """
 INVENTORY_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orient", "tie_net"]
 
@@ -122,6 +127,8 @@ def collect(args):
     inventories = [name for name, _, _ in rows if name.endswith(".spares.csv")]
     if inventories:
         notes += SPARE_NOTES.format(names=" and ".join(inventories))
+    if any(name == "masks.txt" for name, _, _ in rows):
+        notes += MASK_NOTES
     (folder / README).write_text(notes)
     rows.append((README, "yuma_plu", "handoff"))
     write_manifest(folder, rows, commit())
@@ -242,13 +249,15 @@ def check_netlist(name, text, faults):
 
 def check_inventory(name, text, faults):
     rows = list(csv.reader(text.splitlines()))
-    if not rows or rows[0] != INVENTORY_COLUMNS:
-        faults.append(f"{name}: header is not {','.join(INVENTORY_COLUMNS)}")
+    if not rows or rows[0] not in (INVENTORY_COLUMNS, INVENTORY_COLUMNS + ["use"]):
+        faults.append(f"{name}: header is not {','.join(INVENTORY_COLUMNS)}, with or without use")
         return
+    columns = rows[0]
     if len(rows) < 2:
         faults.append(f"{name}: lists no spare cell")
     for number, row in enumerate(rows[1:], 2):
-        if len(row) != len(INVENTORY_COLUMNS) or not re.fullmatch(r"spare_g\d+_[a-z]+\d+", row[0]):
+        if len(row) != len(columns) or not re.fullmatch(r"spare_g\d+_[a-z]+\d+", row[0]) \
+                or (len(columns) > len(INVENTORY_COLUMNS) and not re.fullmatch(r"|(register|net) \S+", row[-1])):
             faults.append(f"{name}:{number}: unparsed line: {','.join(row)[:100]}")
             continue
         try:
@@ -337,6 +346,10 @@ def check(args):
                 faults.append(f"{name}: describes {design.group(1) if design else 'no design'}")
         elif name.endswith(".gds") and not args.skip_gds:
             check_gds(path, faults)
+        elif name == "masks.txt":
+            lines = path.read_text().splitlines()
+            if not any(line.startswith("PASS ") for line in lines) or any(line.startswith("FAIL ") for line in lines):
+                faults.append(f"{name}: the mask comparison did not pass")
 
     print(f"{len(entries)} files in the manifest of commit {revision}")
     for (clock, period), names in sorted(periods.items()):
