@@ -10,7 +10,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_SCRIPT = $(HANDOFF_PYTHON) scripts/handoff_manifest.py
 # HANDOFF_UNIT_VIEWS=no leaves out the unit's LEF and Liberty and their checks, for trials only
 HANDOFF_UNIT_VIEWS ?= yes
-HANDOFF_BUILDS ?= final-plu_slice abstract-plu_slice $(RELEASE_TOP_TARGET)
+HANDOFF_BUILDS ?= final-plu_slice abstract-plu_slice $(RELEASE_TOP_TARGET) $(if $(filter 1.4,$(RELEASE)),check-masks)
 
 # constraints by mode and corner
 # A written SDC names the corner's library in its driving cells, so each corner
