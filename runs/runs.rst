@@ -418,3 +418,25 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0 beyond stock classes
      -
      - `Further DRC draws on the base <d2_base_drc_draws.rst>`_
+   * - e1
+     - 425c461 to a7ec6c9, run r17's base
+     - top, release 1.4's ECO
+     - metal-only ECO on the base's routed top: mapping, held-net routing, splice; flat timing, paths through the patch, clocks, scan, reset run, spare check, mask comparison, sign-off command without the bench
+     - +99.0 ECO top, +62.3 flat, +506.0 through the patch
+     - 0
+     - +11.2 ECO top, +10.6 flat, +18.1 through the patch
+     - 0
+     - 0
+     - 0 cells added, 15 spares used, 31 nets rerouted
+     - `Release 1.4: the metal-only ECO <e1_illegal_op_flag.rst>`_
+   * - r18
+     - 1b05992, release 1.4
+     - both, both ECOs, grade 900, base
+     - make signoff: releases 1.0 to 1.3 and release 1.4's ECO, eight sign-off runs, own checks on five tops; release runs on all eight configurations; make handoff for release 1.4
+     - +99.0 ECO top, +62.3 flat (ECO); releases 1.0 to 1.3 as before
+     - 0
+     - +11.2 ECO top, +10.6 flat (ECO)
+     - 0
+     - 0
+     - 187,041 cells, 15 spares used (ECO)
+     - `Release 1.4 <r18_release_1_4.rst>`_

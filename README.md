@@ -22,6 +22,40 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
+Release 1.4 is commit RELEASE_COMMIT, and it is signed off. It is the first
+metal revision of the tape-out base: `STATUS.ILLEGAL_OP`, a sticky flag that
+any illegal request sets, and `PARAMS.METAL_REV`, which reads 1 (see the
+Yuma-PLU interface, Release 1.4), added to release 1.3's routed top on 15 of
+its spare cells by a metal-only ECO. Every cell, filler and tap of release 1.3
+is where it was, and only M1 to M5 and V1 to V4 of the top changed, so a
+revision needs new masks for those nine layers alone. The slices are release
+1.3's. The RTL, bench and model changes are patches in `eco/illegal_op_flag/`
+after release 1.1's, and the gate patch is a short netlist there in the spare
+cells' kinds (`eco/illegal_op_flag/patch.v`). `make VARIANT=spare
+eco-illegal_op_flag` checks the base's routed views against their digests,
+maps the patch onto unused spares found by query from the inventory
+(`scripts/metal_eco_map.py`), routes the changed nets on M2 to M5 with every
+other net held (`flow/spare/eco/route.tcl`), splices them into the base's DEF
+(`scripts/metal_eco_splice.py`) and writes the views and release 1.4's spare
+inventory (see the Yuma-PLU plan, Release 1.4: a metal-only ECO on the base).
+Its configuration, `signoff/yuma_plu_illegal_op_flag.toml`, holds it to
+release 1.3's routed top in a frozen check of base layers, placement, clock
+tree, ports, pins, pin order and outline, with V0, V5 to V9, M6 to M9 and Pad
+unchanged, and goals of no cell added, removed, resized or moved and at most
+31 nets rerouted. Run e1 (`runs/e1_illegal_op_flag.rst`) built and closed
+it. In run r18 (`runs/r18_release_1_4.rst`) `make signoff` rebuilt releases
+1.0 to 1.3 and release 1.4 from a clean checkout and gave SIGNOFF PASS on all
+eight configurations, with every project check passing, the spare check and
+the mask comparison among them. The sign-off command's release runs passed on all eight configurations, and `make handoff RELEASE=1.4` built release 1.4's hand-off folder, with the flat netlist proved equal to release 1.4's RTL and the list of changed masks.
+
+![Release 1.4's patch: the used spares in green, their nets in cyan, unused spare gates in yellow and spare flops in red](doc/images/yuma_plu_illegal_op_flag.png)
+
+Release 1.4's patch in the port block, with groups 01 (north) and 00
+(south): the 15 spares that it uses are green, the nets on their pins cyan,
+and the unused spare gates and flops yellow and red. `make VARIANT=spare
+doc/images/yuma_plu_illegal_op_flag.png` draws it from the ECO's routed DEF
+and inventory.
+
 Release 1.3 is commit a57aa88, and it is signed off. It is the tape-out base, release 1.1's design at 0.8 GHz laid out again from
 synthesis at both levels with 151 groups of spare cells (16 in
 each slice, 23 in the top's port block, 1,963 cells), so that a later fix can
@@ -116,7 +150,11 @@ ECO's routed DEF against release 1.0's.
 Targets and results
 -------------------
 
-Release 1.3's figures come from run b1 (`runs/b1_spare_base.rst`): both
+Release 1.4's figures come from run e1 (`runs/e1_illegal_op_flag.rst`), the
+ECO on the base's routed top with its flat timing, paths through the patch,
+clock report and cost, and from run r18 (`runs/r18_release_1_4.rst`), whose
+clean-checkout `make signoff` of commit 1b05992 rebuilt the ECO's views byte
+for byte and ran its whole sign-off. Release 1.3's figures come from run b1 (`runs/b1_spare_base.rst`): both
 levels of the base laid out from commit 3af0144's files, flat timing of the
 routed views, the sign-off command on both configurations and the project's
 checks. Run r17 (`runs/r17_release_1_3.rst`), the clean-checkout `make
@@ -133,28 +171,28 @@ byte. SRAM timing rests on the macros' typical-only model with 10% derates, so
 every figure that involves an SRAM is an estimate, and so are the SRAMs' power
 and the IR drop that follows from it.
 
-| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) | Release 1.3, the base (runs b1, r17) |
-|---|---|---|---|---|---|
-| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps | flat +62.3 ps (func, the slice input queue), +1,121.8 ps (shift); top sign-off +99.1 ps; slice sign-off +79.4 ps |
-| Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps | flat +10.6 ps at FF in both modes, +27.6 ps at SS; top +11.0 ps; slice +10.6 ps |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |2.222 ns and 10 ns, both modes timed, flat and in sign-off | 2.5 ns and 10 ns, both modes timed, flat and in sign-off |
-| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |493.8 ps, 592.4 ps | 529.5 ps, 667.5 ps, with the 302 spare flops among the sinks |
-| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |24.2 ps slow, 29.3 ps fast | 22.8 ps slow, 34.4 ps fast |
-| Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |8 cycles | 8 cycles |
-| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | the same |the same | the same |
-| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | 4.00 (3.87) |4.00 (3.87) | 4.00 (3.87) |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | ECO top 100% and 99.7% |slice 100% and 100%, top 100% and 99.7% | slice 100% and 100%, top 100% and 99.7% |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | ECO top 30 and 20 |slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |
-| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | 184,923 (top 29,515) |180,835 (slice 19,170, top 27,475) | 187,041 (slice 19,549, top 30,649), 1,963 of them spares |
-| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | slice unchanged |53.9% in the same outline, 57.6% routed | 53.8% in the same outline, 58.2% routed |
-| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | unchanged, pins and pin order unchanged (frozen check) |unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) | unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) |
-| SLVT share | at most 25% | 3.00% (slice 1.60%, top 10.49%) | 3.00% (top 10.38%) |12.86% (slice 14.20%, top 5.33%) | 3.78% (slice 1.95%, top 13.10%) |
-| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same | VDD 1.390%, VSS 1.641% in all (slice 0.314% and 0.339%) | VDD 1.221%, VSS 1.467% in all (slice 0.280% and 0.303%) |
-| Power in the workload | estimate, SRAMs at the specification's figure | 190.7 mW (all levels, top sign-off) | 190.7 mW | 212.6 mW at 900 MHz (slice 25.4 mW each) | 190.2 mW (slice 22.7 mW each) |
-| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) | release 1.0's budgets hold in all eight placements, least margin 62 ps |
-| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw and five further draws a level (run d2) |
-| ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | | |
-| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; release runs 30 and 32 |
+| Target | Limit | Release 1.0 (run r11) | Release 1.1 (run r12) | Release 1.2, grade 900 (runs g4, r14) | Release 1.3, the base (runs b1, r17) |Release 1.4, metal ECO (runs e1, r18) |
+|---|---|---|---|---|---|---|
+| Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps | flat +62.3 ps (func, the slice input queue), +1,121.8 ps (shift); top sign-off +99.1 ps; slice sign-off +79.4 ps |flat +62.3 ps (func, as the base), +1,121.8 ps (shift); through the patch +506.0 ps; top sign-off +99.0 ps; slice as the base |
+| Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps | flat +10.6 ps at FF in both modes, +27.6 ps at SS; top +11.0 ps; slice +10.6 ps |flat +10.6 ps at FF in both modes, +27.3 ps at SS; through the patch +18.1 ps at FF; top +11.2 ps |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |2.222 ns and 10 ns, both modes timed, flat and in sign-off | 2.5 ns and 10 ns, both modes timed, flat and in sign-off |the same |
+| Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |493.8 ps, 592.4 ps | 529.5 ps, 667.5 ps, with the 302 spare flops among the sinks |529.5 ps, 667.6 ps; the used spare flop and the 18 others on its leaf 519.5 to 519.9 ps |
+| Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |24.2 ps slow, 29.3 ps fast | 22.8 ps slow, 34.4 ps fast |22.8 ps, 34.4 ps; on the flop's leaf 13.2 ps, 33.3 ps |
+| Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |8 cycles | 8 cycles |8 cycles |
+| Release to waiter's wake | at most 17 cycles | 10 cycles (fourth waiter 13) | the same |the same | the same |the same |
+| Throughput | 4 operations a cycle | 4.00 (random traffic 3.87) | 4.00 (3.87) |4.00 (3.87) | 4.00 (3.87) |4.00 (3.87) |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.7% | ECO top 100% and 99.7% |slice 100% and 100%, top 100% and 99.7% | slice 100% and 100%, top 100% and 99.7% |ECO top 100% and 99.7% |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 20, top 30 and 20 | ECO top 30 and 20 |slice 30 and 20, top 30 and 20 | slice 30 and 20, top 30 and 20 |ECO top 30 and 20 |
+| Cells | about 174,000 as placed | 184,519 routed (slice 19,426, top 29,111) | 184,923 (top 29,515) |180,835 (slice 19,170, top 27,475) | 187,041 (slice 19,549, top 30,649), 1,963 of them spares |the base's 187,041, 15 spares used and 261 left at the top |
+| Slice starting utilization | 54% | 53.8% in the frozen outline, 58.2% routed | slice unchanged |53.9% in the same outline, 57.6% routed | 53.8% in the same outline, 58.2% routed |slice unchanged |
+| Top outline | about 2:1, channels at most 12 um | 477.792 x 228.96 um (2.09:1), channels 11.52 and 11.544 um | unchanged, pins and pin order unchanged (frozen check) |unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) | unchanged, ports, pins, pin order and outline of release 1.0 (frozen check) |unchanged, with base layers, placement and clock tree (frozen check) |
+| SLVT share | at most 25% | 3.00% (slice 1.60%, top 10.49%) | 3.00% (top 10.38%) |12.86% (slice 14.20%, top 5.33%) | 3.78% (slice 1.95%, top 13.10%) |as the base |
+| Static IR drop | 3% per rail (1% slice, 2% top) | VDD 1.224%, VSS 1.470% in all | the same | VDD 1.390%, VSS 1.641% in all (slice 0.314% and 0.339%) | VDD 1.221%, VSS 1.467% in all (slice 0.280% and 0.303%) |VDD 1.221%, VSS 1.467% in all, as the base |
+| Power in the workload | estimate, SRAMs at the specification's figure | 190.7 mW (all levels, top sign-off) | 190.7 mW | 212.6 mW at 900 MHz (slice 25.4 mW each) | 190.2 mW (slice 22.7 mW each) |190.2 mW, as the base |
+| Port budgets for one slice abstract | hold in all eight placements | all six groups hold, least margin 42 ps (run r9) | slices and links unchanged |all six hold, least margin 57 ps (run g4) | release 1.0's budgets hold in all eight placements, least margin 62 ps |as the base, every path within 0.3 ps |
+| DRC | no class beyond a stock block's | none, in the sign-off's draw and five further draws a level | none, in the sign-off's draw |none, in the sign-off's draw | none, in the sign-off's draw and five further draws a level (run d2) |none, in the sign-off's draw |
+| ECO goals (frozen figures) | added 870, removed 278, resized 0, moved 0, rerouted 1,740 | | 627, 223, 0, 0, 1,218 | | |added 0, removed 0, resized 0, moved 0, rerouted 31: 0, 0, 0, 0, 31 |
+| Sign-off | SIGNOFF PASS | slice (27 checks) and top (29 checks) | ECO top SIGNOFF PASS (30 checks, frozen check applied) |slice (29 checks) and top (31 checks), frozen and levels checks applied | slice (29 checks) and top (31 checks), frozen and levels checks applied; release runs 30 and 32 |ECO top SIGNOFF PASS (31 checks, frozen check of a metal-only change applied); release run 32 |
 
 Status
 ------
@@ -186,9 +224,19 @@ check with its bad cases, the layout of both levels with their spare groups
 clock report, the scan shift, the four-state run, the floorplan, target and
 spare checks and the port budgets, the clean-checkout `make signoff` of all
 seven configurations with the release runs (run r17), and release 1.3's
-hand-off folder.
+hand-off folder. For release 1.4 (the metal-only ECO): the two fields in the
+specification, the RTL, bench and model patches, the gate patch, the ECO
+stage with its start check, mapping, held-net routing and splice, SIGNOFF
+PASS of its configuration with the frozen check of a metal-only change and
+its goals, flat timing with the paths through the patch, the clock report
+with the used flop among the sinks, the scan shift, the four-state run, the
+floorplan, target and spare checks, the port budgets, the mask comparison,
+the cost against the base, the clean-checkout `make signoff` of all eight
+configurations with the release runs (run r18), and release 1.4's hand-off
+folder.
 
-Nothing is open. The pending list (`signoff/pending`) is empty.
+Nothing is open. The pending list (`signoff/pending`) is empty. No locked
+limit misstates the requirements.
 
 Known weaknesses, none of which fails a check:
 
@@ -264,12 +312,34 @@ Known weaknesses, none of which fails a check:
   LEF checks in `tools/` repeat the Makefile's `reject_cases`, which the
   floorplan, target, spare and mask checks share, and
   `flow/spare/common/open.tcl` holds its search for the register furthest
-  from a group twice.
+  from a group twice. The duplicates tool also lists the view-writing lines
+  of the ECO stage's `flow/spare/eco/final.tcl`, which repeat those of the
+  other final stages, and the small error and file-reading helpers that
+  release 1.4's scripts share in shape with the spare check. They were left
+  as they ran in run r18.
 - The mask comparison compares geometry and texts alone. The GDS properties
   that carry net and instance names, cell names and the header's dates are
   not compared, and a cell whose definition changed is reported with its
   layers but not shape by shape at each placement. A change in a cell's own
   definition is reported even where other shapes cover it on the mask.
+- Release 1.4's flag set while `ILLEGAL_OPS` is saturated is reached only
+  by the saturation bench on the RTL (`make metal-eco-bench-saturation`), and
+  none of the sign-off command's drawn mutants fell in the flag's logic. The
+  bench's flag tests were seen to fail on deliberate faults of the RTL while
+  they were written (run e1), not in a committed run.
+- Release 1.4's decode taps (the STATUS write strobe, the STATUS read select
+  and two terms of the PARAMS read select) are named by their nets in the
+  base's netlist, not found by function. A wrong tap would be caught by the
+  sign-off command's equivalence checks, not by the ECO stage.
+- Release 1.4's least hold on a path through the patch is +18.1 ps at the
+  fast corner (the flag into `s_axi_rdata[2]`, with one spare buffer), within
+  the 8 ps aim (run e1).
+- The spare check can't tell from the DEF that a used flop makes the register
+  its inventory names, and the mask comparison does not tie the differing
+  metal to the rewired nets. The equivalence checks and the frozen check's
+  rerouted-net count stand for both.
+- Release 1.4's sign-off DRC ran one draw of 221 of the top's 1,104 windows;
+  no further draws were made on its layout.
 - The top's bad cases of the spare check in `tests/cases/spares/` make the
   `use` column from the base's inventory as they run, so they apply to the
   base's DEF and inventory. Release 1.4's own cases, on its DEF and
@@ -306,15 +376,17 @@ models, and the sign-off command `signoff`, which is the project's sign-off.
 | `make` | both levels to routed views and GDS, and the pictures |
 | `make final-yuma_plu` | both levels of release 1.0 to routed DEF, netlist, SPEF, SDC and GDS, with the slice's abstract |
 | `make eco-pool_short_events` | release 1.1's ECO on release 1.0's routed top, step by step, to DEF, netlist, SPEF, SDC and the merged GDS |
-| `make signoff` | every level from a clean checkout to GDS, release 1.0's top, the ECO's and both levels of grade 900 and of the base, the sign-off command on all seven configurations, and the project's own checks on the four tops, the spare check among them |
+| `make signoff` | every level from a clean checkout to GDS, release 1.0's top, the ECO's, both levels of grade 900 and of the base and release 1.4's ECO on the base, the sign-off command on all eight configurations, and the project's own checks on the five tops, the spare check and the mask comparison among them |
 | `make flat-timing flat-clocks bus-plan` | flat timing, clock insertion and skew, and the bus plan tables from release 1.0's routed views (`FLAT_VIEWS=eco` for the ECO's, with `make eco-clocks`) |
 | `make handoff` | release 1.1's hand-off folder `build/handoff` and its manifest: the unit's GDS, LEF and Liberty, the flat netlist proved equal to the patched RTL, SPEF, SDC by mode and corner, the slice's abstract, budgets and bus plan, with the flat timing rerun on the folder and the bad cases of its checks; `RELEASE=1.0` builds release 1.0's into `build/handoff-1.0` |
 | `make GRADE=900 goal` | a goal for grade 900 in `build/900`, such as `final-yuma_plu`, `flat-timing flat-clocks bus-plan` or `signoff-yuma_plu` |
 | `make VARIANT=spare goal` | a goal for the base in `build/spare`, such as `final-yuma_plu`, `check-spares check-spares-bad`, `spare-routing` or `signoff-yuma_plu` |
 | `make check-masks MASK_ECO_GDS=file` | the mask comparison of a metal-only change's merged top (by default release 1.4's in `build/spare/eco/illegal_op_flag/final`) with the base's (`MASK_BASE_GDS`, by default `build/spare/yuma_plu/final/yuma_plu.gds`); `make check-masks-bad` runs its passing and bad cases on the base |
+| `make VARIANT=spare eco-illegal_op_flag` | release 1.4's metal-only ECO on the base's routed top, in `build/spare/eco/illegal_op_flag`: start check, mapping onto spares, routing with every other net held, splice, views and inventory; `make VARIANT=spare signoff-yuma_plu_illegal_op_flag patch-paths metal-eco-cost` signs it off, times the paths through the patch and reports its cost |
+| `make handoff RELEASE=1.4` | release 1.4's hand-off folder `build/spare/handoff-1.4`, from the base's slice and the ECO's top, with both spare inventories and the list of changed masks |
 | `make handoff RELEASE=1.3` | release 1.3's hand-off folder `build/spare/handoff-1.3`, from the base's own slice and top, with both spare inventories |
 | `make handoff RELEASE=1.2` | release 1.2's hand-off folder `build/900/handoff-1.2`, from the grade's own slice and top, with every SDC at 1.111 and 2.222 ns |
-| `make bench-saturation eco-bench-saturation` | the saturation bench of each release |
+| `make bench-saturation eco-bench-saturation metal-eco-bench-saturation` | the saturation bench of each release |
 | `make model` | the two Murphi models, outside CI |
 | `make mutants-yuma_plu` | the top's mutants, outside CI |
 
