@@ -22,7 +22,7 @@ and M7 (green) wires of the links and the trunk. In the
 nets to their pins are cyan, and a white ruler runs along each SRAM's pin edge.
 `make pictures` draws all four from the routed views of release 1.0.
 
-Release 1.4 is commit RELEASE_COMMIT, and it is signed off. It is the first
+Release 1.4 is commit 5035a0c, and it is signed off. It is the first
 metal revision of the tape-out base: `STATUS.ILLEGAL_OP`, a sticky flag that
 any illegal request sets, and `PARAMS.METAL_REV`, which reads 1 (see the
 Yuma-PLU interface, Release 1.4), added to release 1.3's routed top on 15 of
