@@ -212,6 +212,18 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 
+# scan enable, free in the shift mode alone
+if {$mode eq "shift"} {
+  set row [segment_row scan_enable "" "" -from [get_ports scan_en]]
+  lappend rows $row
+  set endpoints [llength [find_timing_paths -from [get_ports scan_en] -path_delay min \
+    -group_path_count 1000000 -endpoint_path_count 1]]
+  set file [open $report_dir/scan_enable.txt w]
+  puts $file [format "%-6s %-6s scan_en to %d endpoints: setup %.1f ps, hold %.1f ps" \
+    $mode $corner $endpoints [lindex $row 6] [lindex $row 7]]
+  close $file
+}
+
 set file [open $report_dir/paths.csv w]
 puts $file "mode,corner,kind,group,slice,port,setup_ps,hold_ps,outside_ps,inside_ps,top_path_ps,register_ps,clock_offset_ps,startpoint,endpoint"
 foreach row $rows {

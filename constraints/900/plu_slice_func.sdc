@@ -54,7 +54,9 @@ set_input_delay {*}$main -max 625 [get_ports scan_in*]
 set_input_delay {*}$main -min 0 [get_ports scan_in*]
 set_output_delay {*}$main -max 625 [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
-# The enables get no budget here, since the shift mode times them at 10 ns.
+# Sign-off holds both enables at 0 in this mode and times scan_en in the shift
+# mode. The layout times them from the mean clock arrival in a 1.111 ns cycle,
+# which is tighter for setup than the shift mode's budget and equal for hold.
 if {[info exists scan_paths_timed]} {
   set_input_delay {*}$main 0 [get_ports {scan_en test_mode}]
 }

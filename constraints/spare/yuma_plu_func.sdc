@@ -56,7 +56,9 @@ set_input_delay {*}$main -max 625 [get_ports scan_in*]
 set_input_delay {*}$main -min 0 [get_ports scan_in*]
 set_output_delay {*}$main -max 625 [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
-# The enables get no budget here, since the shift mode times them at 10 ns.
+# Sign-off holds both enables at 0 in this mode and times scan_en in the shift
+# mode. The layout times them from the mean clock arrival in a 1.25 ns cycle,
+# which is tighter for setup than the shift mode's budget and equal for hold.
 # The shift mode also times the AXI inputs on clk, whose mean arrival is
 # earlier than the AXI flops' by the gate, so the layout pads them for that
 # hold as well.
