@@ -177,6 +177,7 @@ flat-timing: scripts/flat_timing.tcl $(FLAT_INPUTS)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 		$(call flat_session,flat_timing,$(mode),$(corner),summary.txt)))
 	$(call flat_table,mode   corner setup (ps)   TNS (ps)  hold (ps)   hold TNS   ends  result,$(FLAT_RUNS),summary.txt)
+	@cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/shift_$(corner)/scan_enable.txt)
 
 # clock insertion and skew need a built tree and the functional mode's clocks
 flat-clocks: scripts/clock_report.tcl $(FLAT_INPUTS)
