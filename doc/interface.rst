@@ -486,7 +486,9 @@ at a rotating pointer. A port is admitted when a place is free and the credit
 that its request needs remains after the ports admitted ahead of it. A port
 that is refused is passed over, and the ports after it can still be admitted.
 The pointer then moves to the port after the last one admitted. While it has
-the credit it needs, a waiting port is passed over at most three times.
+the credit it needs, a waiting port is passed over at most three times. An
+acquire has no such bound while releases of other ports keep 2 or fewer credits
+free, and waits as long as they do.
 
 The top holds a credit counter for every slice queue, from 0 to
 ``SLICE_QUEUE_DEPTH``. A request takes its credit when it is admitted into the
@@ -566,7 +568,8 @@ delivered was performed before every request accepted after that wake.
        request accepted before the response may be checked against either
        value if it is still in its port's skid buffer when ``ORIGIN``
        changes.
-   * - AXI read and write of one register in the same AXI cycle
+   * - A read and a write of one register whose responses are raised at the
+       same edge
      - The read returns the value before the write.
    * - Counter clear and increment in the same cycle
      - The clear wins, and the increments of that cycle are lost.
@@ -592,18 +595,23 @@ The bank then:
 * keeps the acquire as its oldest entry and performs no other acquire,
 * performs its oldest release that no older queued request of the same port to
   the same quad precedes, so the per-port, per-quad order holds,
-* tries the acquire again after each release it completes, a release of
-  pixels that the releasing fragment does not own included.
+* tries the acquire again, before any other request, after each release it
+  completes (a release of pixels that the releasing fragment does not own
+  included), and a release that it has already read by then shares that
+  attempt, so releases that arrive back to back make one attempt for every two.
 
-The held acquire keeps the queue entry, and with it the credit, that it took
-when it entered the queue.
+The held acquire waits in a register of the bank, out of the queue, and its
+credit returned when it left the queue.
 
 Because an acquire that lacks credit waits in its port's skid buffer, the
-acquire credit reserve keeps the releases of other ports flowing into the
-queue meanwhile. A core that breaks the rule can stall its own later requests:
-its release of the held quad waits behind the held acquire, and every request
-of its port waits behind an acquire that lacks credit. The
-other bank of the slice is not affected.
+acquire credit reserve keeps releases of other ports flowing into the queue,
+unless releases queued behind acquires of their own port for the short bank
+take the last credits. The slice, both banks, then stops until a main reset. A
+core that breaks the rule can stall its own later requests: its release of the
+held quad waits behind the held acquire, and every request of its port waits
+behind an acquire that lacks credit. The other bank keeps performing what it
+has queued, but its new acquires also wait while 2 or fewer of the slice's
+credits remain.
 
 
 Latency and throughput
@@ -638,8 +646,8 @@ four cores start in the same cycle, and each presents its next request in the
 cycle after its last one was accepted. The rate is the number of requests
 accepted on the four ports divided by the cycles from the first accepting cycle
 to the last, both included. Under the 8-acquire rule a port sending only
-acquires reaches about 0.89 a cycle, so that mix is not the throughput
-workload.
+acquires reaches at most 8 in 9 cycles (0.89 a cycle), so that mix is not the
+throughput workload.
 
 
 Clocks
@@ -719,8 +727,9 @@ value while the main domain is in reset. A write performed while the main
 domain is in reset has no effect and is answered with OKAY.
 
 The figures above are in ``clk`` cycles. The AXI slave acts on its reset at the
-first AXI edge after it takes effect, and it accepts a transfer from the first
-AXI edge after the release takes effect.
+first AXI edge after it takes effect. It accepts its first transfer at the
+first AXI edge after the ``clk`` edge at which the release takes effect, never
+at that edge, and its readies can be high from the AXI edge before.
 
 
 Control registers
@@ -730,7 +739,11 @@ The AXI4-Lite slave decodes a 12-bit byte address with 32-bit data. The low
 two address bits are ignored. It takes one write and one read at a time, and
 the write address and write data can arrive in either order. Every response is
 OKAY (00), except SLVERR (10) for an address outside the map, where a write is
-ignored and a read returns 0. The responses have no fixed latency.
+ignored and a read returns 0. The responses have no fixed latency. A write
+takes effect at the ``clk`` edge at which the slave raises ``s_axi_bvalid`` for
+it, and a write that an AXI reset drops before that edge has no effect. A read
+returns the value that the register holds in the ``clk`` cycle closed by the
+edge at which the slave raises ``s_axi_rvalid``.
 
 All registers are in the main domain and are reset by ``rst_n`` alone. Only
 ``ORIGIN`` uses the byte strobes. Writes to read-only registers are ignored and
@@ -833,10 +846,10 @@ document holds for both releases.
 One event is one pulse of a bank's ``evt_pool_short``. A bank pulses for one
 cycle when it starts its oldest acquire and finds fewer free waiter entries
 than the acquire needs (`Waiter pool short`_). Because the bank tries the held
-acquire again after each release that it completes, a shortage that lasts over
-several releases is counted once for every refused attempt. The register
-counts every event, several in one cycle included, and saturates at
-0xFFFFFFFF.
+acquire again after the releases that it completes (`Waiter pool short`_), a
+shortage that lasts over several releases is counted once for every refused
+attempt. The register counts every event, several in one cycle included, and
+saturates at 0xFFFFFFFF.
 
 A read returns the count. Any write clears it, whatever its data and strobes.
 Clearing ``STATUS.POOL_SHORT`` leaves the count unchanged, and clearing the
