@@ -8,13 +8,13 @@ plu_slice,cell_area_um2,2751.17
 plu_slice,core_area_um2,10927.8
 plu_slice,die_area_um2,10927.8
 plu_slice,excepted_endpoints,0
-plu_slice,exceptions,4
+plu_slice,exceptions,3
 plu_slice,hold_slack_ns,0.01237
 plu_slice,period_ns,1.25
 plu_slice,power_mw,22.746
 plu_slice,setup_slack_ns,0.035107
 plu_slice,synth_cells,17405
-plu_slice,timed_endpoints,11000
+plu_slice,timed_endpoints,13554
 plu_slice,wire_length_um,154713
 plu_slice_900,bench_acquire_grant_cycles,8
 plu_slice_900,bench_hot_bank_stall_pct,86.28
@@ -59,14 +59,14 @@ yuma_plu,cell_area_um2,3737.76
 yuma_plu,core_area_um2,109395
 yuma_plu,die_area_um2,109395
 yuma_plu,excepted_endpoints,28
-yuma_plu,exceptions,8
+yuma_plu,exceptions,7
 yuma_plu,hold_slack_ns,0.011877
 yuma_plu,max_delays_ns,1.25
 yuma_plu,period_ns,1.25
 yuma_plu,power_mw,190.678
 yuma_plu,setup_slack_ns,0.066633
 yuma_plu,synth_cells,16033
-yuma_plu,timed_endpoints,14210
+yuma_plu,timed_endpoints,17497
 yuma_plu,wire_length_um,367989
 yuma_plu_900,bench_acquire_grant_cycles,8
 yuma_plu_900,bench_hot_bank_stall_pct,86.28
