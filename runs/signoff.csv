@@ -25,13 +25,13 @@ plu_slice_900,cell_area_um2,2680.58
 plu_slice_900,core_area_um2,10927.8
 plu_slice_900,die_area_um2,10927.8
 plu_slice_900,excepted_endpoints,0
-plu_slice_900,exceptions,4
+plu_slice_900,exceptions,3
 plu_slice_900,hold_slack_ns,0.013583
 plu_slice_900,period_ns,1.111
 plu_slice_900,power_mw,25.3793
 plu_slice_900,setup_slack_ns,0.053202
 plu_slice_900,synth_cells,17336
-plu_slice_900,timed_endpoints,11000
+plu_slice_900,timed_endpoints,13554
 plu_slice_900,wire_length_um,142259
 plu_slice_spare,bench_acquire_grant_cycles,8
 plu_slice_spare,bench_hot_bank_stall_pct,86.28
@@ -113,14 +113,14 @@ yuma_plu_pool_short_events,cell_area_um2,3781.89
 yuma_plu_pool_short_events,core_area_um2,109395
 yuma_plu_pool_short_events,die_area_um2,109395
 yuma_plu_pool_short_events,excepted_endpoints,28
-yuma_plu_pool_short_events,exceptions,8
+yuma_plu_pool_short_events,exceptions,7
 yuma_plu_pool_short_events,hold_slack_ns,0.011877
 yuma_plu_pool_short_events,max_delays_ns,1.25
 yuma_plu_pool_short_events,period_ns,1.25
 yuma_plu_pool_short_events,power_mw,190.749
 yuma_plu_pool_short_events,setup_slack_ns,0.044329
 yuma_plu_pool_short_events,synth_cells,16623
-yuma_plu_pool_short_events,timed_endpoints,14358
+yuma_plu_pool_short_events,timed_endpoints,17682
 yuma_plu_pool_short_events,wire_length_um,370984
 yuma_plu_spare,bench_acquire_grant_cycles,8
 yuma_plu_spare,bench_hot_bank_stall_pct,86.28
