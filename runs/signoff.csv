@@ -42,13 +42,13 @@ plu_slice_spare,cell_area_um2,2749.39
 plu_slice_spare,core_area_um2,10927.8
 plu_slice_spare,die_area_um2,10927.8
 plu_slice_spare,excepted_endpoints,0
-plu_slice_spare,exceptions,4
+plu_slice_spare,exceptions,3
 plu_slice_spare,hold_slack_ns,0.010587
 plu_slice_spare,period_ns,1.25
 plu_slice_spare,power_mw,22.6794
 plu_slice_spare,setup_slack_ns,0.079408
 plu_slice_spare,synth_cells,17405
-plu_slice_spare,timed_endpoints,11064
+plu_slice_spare,timed_endpoints,13650
 plu_slice_spare,wire_length_um,153624
 yuma_plu,bench_acquire_grant_cycles,8
 yuma_plu,bench_hot_bank_stall_pct,86.28
@@ -77,14 +77,14 @@ yuma_plu_900,cell_area_um2,3821.33
 yuma_plu_900,core_area_um2,109395
 yuma_plu_900,die_area_um2,109395
 yuma_plu_900,excepted_endpoints,28
-yuma_plu_900,exceptions,8
+yuma_plu_900,exceptions,7
 yuma_plu_900,hold_slack_ns,0.007911
 yuma_plu_900,max_delays_ns,1.111
 yuma_plu_900,period_ns,1.111
 yuma_plu_900,power_mw,212.638
 yuma_plu_900,setup_slack_ns,0.010144
 yuma_plu_900,synth_cells,16109
-yuma_plu_900,timed_endpoints,14358
+yuma_plu_900,timed_endpoints,17682
 yuma_plu_900,wire_length_um,326669
 yuma_plu_illegal_op_flag,bench_acquire_grant_cycles,8
 yuma_plu_illegal_op_flag,bench_hot_bank_stall_pct,86.28
