@@ -131,12 +131,12 @@ yuma_plu_spare,cell_area_um2,3822.15
 yuma_plu_spare,core_area_um2,109395
 yuma_plu_spare,die_area_um2,109395
 yuma_plu_spare,excepted_endpoints,28
-yuma_plu_spare,exceptions,8
+yuma_plu_spare,exceptions,7
 yuma_plu_spare,hold_slack_ns,0.011041
 yuma_plu_spare,max_delays_ns,1.25
 yuma_plu_spare,period_ns,1.25
 yuma_plu_spare,power_mw,190.203
 yuma_plu_spare,setup_slack_ns,0.099058
 yuma_plu_spare,synth_cells,16623
-yuma_plu_spare,timed_endpoints,14450
+yuma_plu_spare,timed_endpoints,17820
 yuma_plu_spare,wire_length_um,373646
