@@ -95,14 +95,14 @@ yuma_plu_illegal_op_flag,cell_area_um2,3822.15
 yuma_plu_illegal_op_flag,core_area_um2,109395
 yuma_plu_illegal_op_flag,die_area_um2,109395
 yuma_plu_illegal_op_flag,excepted_endpoints,28
-yuma_plu_illegal_op_flag,exceptions,8
+yuma_plu_illegal_op_flag,exceptions,7
 yuma_plu_illegal_op_flag,hold_slack_ns,0.011168
 yuma_plu_illegal_op_flag,max_delays_ns,1.25
 yuma_plu_illegal_op_flag,period_ns,1.25
 yuma_plu_illegal_op_flag,power_mw,190.203
 yuma_plu_illegal_op_flag,setup_slack_ns,0.099002
 yuma_plu_illegal_op_flag,synth_cells,16603
-yuma_plu_illegal_op_flag,timed_endpoints,14452
+yuma_plu_illegal_op_flag,timed_endpoints,17822
 yuma_plu_illegal_op_flag,wire_length_um,373753
 yuma_plu_pool_short_events,bench_acquire_grant_cycles,8
 yuma_plu_pool_short_events,bench_hot_bank_stall_pct,86.28
