@@ -422,7 +422,7 @@ Modes and constraints
 Mode        Clocks                                     Case analysis
 =========== ========================================== =============================
 ``func``    ``clk`` 1.25 ns, ``axi_clk`` 2.5 ns        ``scan_en`` 0, ``test_mode`` 0
-``shift``   ``clk`` 10 ns, every gate open             ``scan_en`` 1, ``test_mode`` 1
+``shift``   ``clk`` 10 ns, every gate open             ``test_mode`` 1
 =========== ========================================== =============================
 
 Setup is timed at SS, 0.63 V, 100 C, and hold at SS and at FF, with 5% OCV
@@ -469,7 +469,9 @@ budgets, where every group holds in all eight placements.
 The reset pins are asynchronous. Each is bounded by a maximum delay of one
 ``clk`` period to its synchronizer's clear, with no hold check, because the
 assertion is meant to reach the synchronizer at any time. ``test_mode`` is
-static and set by case analysis.
+static and set by case analysis. In the shift mode ``scan_en`` is timed like
+every other pin, with 5,000 ps outside the 10 ns cycle, so its tree has to
+settle between the last shift edge and the capture edge and hold at both.
 
 
 Repair margins

@@ -440,3 +440,14 @@ routing. Figures that involve an SRAM rest on its typical-only model.
      - 0
      - 187,041 cells, 15 spares used (ECO)
      - `Release 1.4 <r18_release_1_4.rst>`_
+   * - r19
+     - 8c492d1, ``scan_en`` timed in the shift mode
+     - both, both ECOs, grade 900, base
+     - make signoff: every release rebuilt, eight sign-off runs, own checks on five tops; release runs on all eight configurations; make handoff for release 1.4
+     - as r18; ``scan_en`` flat +2,984.1 (release 1.4)
+     - 0
+     - as r18; ``scan_en`` flat +35.5 (grade 900, FF)
+     - 0
+     - 0
+     - as r18, views byte for byte as from 2f1010b
+     - `Scan enable timed in the shift mode <r19_scan_enable.rst>`_

@@ -56,6 +56,20 @@ and the unused spare gates and flops yellow and red. `make VARIANT=spare
 doc/images/yuma_plu_illegal_op_flag.png` draws it from the ECO's routed DEF
 and inventory.
 
+The shift mode times `scan_en` at both levels and flat since commit
+59d4092: `test_mode` is held at 1 and `scan_en` has the tester's budget of
+every other pin, 5,000 ps of the 10 ns cycle (see the Yuma-PLU plan, Modes
+and constraints). Before it, both modes held `scan_en` by case analysis, so
+no sign-off or flat timing timed the scan-enable tree. In run r19
+(`runs/r19_scan_enable.rst`) `make signoff` from a clean checkout of commit
+8c492d1 rebuilt every release, with views byte for byte as those built from
+commit 2f1010b, and gave SIGNOFF PASS on all eight configurations with the
+new constraints and every project check passing. The worst `scan_en` path
+flat across both levels meets setup with +2,984.1 ps (release 1.4) and hold
+with +35.5 ps (grade 900 at FF), so no layout changed. The release commits
+named here keep their own constraints; the hand-off folders built from this
+one write the shift mode's SDC with `scan_en` timed.
+
 Release 1.3 is commit a57aa88, and it is signed off. It is the tape-out base, release 1.1's design at 0.8 GHz laid out again from
 synthesis at both levels with 151 groups of spare cells (16 in
 each slice, 23 in the top's port block, 1,963 cells), so that a later fix can
@@ -175,7 +189,7 @@ and the IR drop that follows from it.
 |---|---|---|---|---|---|---|
 | Setup, main clock at SS, 0.63 V, 100 C | 1.25 ns, 5% OCV, 40 ps uncertainty | flat +31.4 ps (func), +1,123.6 ps (shift); top sign-off +66.6 ps; slice sign-off +35.1 ps | flat +22.5 ps (func, the new counter's carry path), +1,123.6 ps (shift); ECO top sign-off +44.3 ps; slice as release 1.0 |at 1.111 ns: flat +18.8 ps (func, `axi_phase`), +981.9 ps (shift); top sign-off +10.1 ps; slice sign-off +53.2 ps | flat +62.3 ps (func, the slice input queue), +1,121.8 ps (shift); top sign-off +99.1 ps; slice sign-off +79.4 ps |flat +62.3 ps (func, as the base), +1,121.8 ps (shift); through the patch +506.0 ps; top sign-off +99.0 ps; slice as the base |
 | Hold at SS and FF | 8 ps uncertainty | flat +11.7 ps at FF in both modes; top +11.9 ps; slice +12.4 ps | flat +11.7 ps; ECO top +11.9 ps |flat +8.2 ps at FF, +10.9 ps at SS; top +7.9 ps; slice +13.6 ps | flat +10.6 ps at FF in both modes, +27.6 ps at SS; top +11.0 ps; slice +10.6 ps |flat +10.6 ps at FF in both modes, +27.3 ps at SS; through the patch +18.1 ps at FF; top +11.2 ps |
-| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off | the same |2.222 ns and 10 ns, both modes timed, flat and in sign-off | 2.5 ns and 10 ns, both modes timed, flat and in sign-off |the same |
+| AXI clock, scan shift | 2.5 ns, 10 ns | both modes timed, flat and in sign-off; `scan_en` in the shift mode (run r19) flat +3,076.6 ps setup, +50.0 ps hold | the same; `scan_en` flat +3,076.5 ps, +46.5 ps |2.222 ns and 10 ns, both modes timed, flat and in sign-off; `scan_en` flat +3,079.5 ps, +35.5 ps | 2.5 ns and 10 ns, both modes timed, flat and in sign-off; `scan_en` flat +2,984.7 ps, +39.7 ps |the same; `scan_en` flat +2,984.1 ps, +39.1 ps |
 | Clock insertion | 595 ps, 715 ps through the AXI divider | 534.3 ps, 626.4 ps (slow, flat) | 534.3 ps, 629.7 ps; the new flops and the 143 others on their leaves 519.2 to 522.1 ps |493.8 ps, 592.4 ps | 529.5 ps, 667.5 ps, with the 302 spare flops among the sinks |529.5 ps, 667.6 ps; the used spare flop and the 18 others on its leaf 519.5 to 519.9 ps |
 | Clock skew, every slice and top flop | 100 ps | 23.8 ps slow, 40.2 ps fast (flat) | 23.8 ps, 40.2 ps; on the new flops' leaves 15.0 ps, 38.3 ps |24.2 ps slow, 29.3 ps fast | 22.8 ps slow, 34.4 ps fast |22.8 ps, 34.4 ps; on the flop's leaf 13.2 ps, 33.3 ps |
 | Acquire to grant | at most 14 cycles | 8 cycles | 8 cycles |8 cycles | 8 cycles |8 cycles |
@@ -199,7 +213,7 @@ Status
 
 Closed: the specification, the reference and Murphi models, the full-size RTL
 of both levels (frozen), the testbench with all twelve runs passing on the
-RTL, constraints for both modes, synthesis, placement, clock trees, routing,
+RTL, constraints for both modes with `scan_en` timed in the shift mode, synthesis, placement, clock trees, routing,
 fill and GDS of both levels, the slice's abstract with one timing view a
 corner, flat timing across the hierarchy at both corners in both modes, the
 per-slice port budgets, the bus plan, the scan shift simulation through all
