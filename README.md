@@ -358,6 +358,10 @@ Known weaknesses, none of which fails a check:
   `use` column from the base's inventory as they run, so they apply to the
   base's DEF and inventory. Release 1.4's own cases, on its DEF and
   inventory, are in `tests/cases/spares/illegal_op_flag/`.
+- A top's sign-off times the slices by their views, which have no `scan_en`
+  arcs, so the scan-enable tree from the top's port into the slices is timed
+  only by flat timing. The sign-off command times each level's own part, and
+  flat timing runs in `make signoff` for every release.
 
 The sign-off command is a tool that the project needs (`signoff`, version
 1.6d); only SIGNOFF PASS on every configuration and a passing `make signoff`
